@@ -1,0 +1,23 @@
+# rmu_tile: one of the eight identical range-match tiles of Nisida-RMU
+kind = "block"
+kit = "asap7"
+cells = 70000                  # twice the planned 35,000 cells of one tile
+
+[limits]
+ir_drop_pct = 0.5              # the tile's share of 2.4% at the workload's power (3% at 1.25 times it)
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.022]
