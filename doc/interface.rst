@@ -78,7 +78,7 @@ Address                            Name      Access  Reset                      
 0x0100 + 4k, k = 0 to 15           XSEL[k]   RW      0                            bits 4 to 0 container of key k
 0x0200 + 4s, s = 0 to 8            PRIO[s]   RW      s                            bits 3 to 0 priority of source s
 0x0280                             DEFAULT   RW      0                            bits 19 to 0 default action
-0x1000(t+1) + 0x20e + 4w           ENTRY     RW      see below                    word w of entry e of tile t
+0x1000(t+1) + 32e + 4w             ENTRY     RW      see below                    word w of entry e of tile t
 0x1000(t+1) + 0x800 + 4w           STAGE     RO      none                         staging word w of tile t
 =================================  ========  ======  ===========================  ===================================================
 
@@ -101,7 +101,7 @@ Rule writes
 
 Each tile has one staging register of five words. A write to word 0 to 3 of any entry of tile t loads staging word w of tile t and changes no entry. A write to ``CTRL`` of entry e of tile t loads staging word 4 and commits all five staging words to entry e. A commit writes whatever is staged, so software restages all four bounds before each commit. A commit with ``valid`` clear deletes the entry.
 
-A read of word 0 to 3 of an entry returns its committed bound, and a read of ``CTRL`` returns its committed ``valid`` and action pointer. A read of the staging window returns the staged word. Bounds, action pointers and staging words are not reset, so they read as undefined until first written. ``valid`` is cleared by the core reset.
+A read of word 0 to 3 of an entry returns its committed bound, and a read of ``CTRL`` returns its committed ``valid`` and action pointer. A read of the staging window returns the staged word, with word 4 in the layout of ``CTRL``. Bounds, action pointers and staging words are not reset, so they read as undefined until first written. ``valid`` is cleared by the core reset.
 
 A commit is atomic for lookups. Every result is the lookup of its header in the table before the commit or in the table after it, never a mix of the two, and once one header sees the new entry every later header does. A header accepted before the setup phase of the committing write sees the old entry, and a header accepted after the cycle in which ``apb_pready`` ends that write sees the new one. In between the order is free.
 
@@ -110,7 +110,7 @@ The same rule holds for a write to ``XSEL``, ``PRIO`` or ``DEFAULT``: each heade
 APB access
 ----------
 
-The APB slave follows APB3. An access has a setup cycle (``apb_psel`` high, ``apb_penable`` low) and then access cycles (both high) until the slave raises ``apb_pready``. Every access has at least one wait state. ``apb_pready`` is high for exactly one cycle at the end of each access, with ``apb_pslverr`` and, on a read, ``apb_prdata``. In every other cycle ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low.
+The APB slave follows APB3. An access has a setup cycle (``apb_psel`` high, ``apb_penable`` low) and then access cycles (both high) until the slave raises ``apb_pready``. Every access has at least one wait state. ``apb_pready`` is high for exactly one cycle at the end of each access, with ``apb_pslverr`` and, on a read, ``apb_prdata``. A read that ends with PSLVERR returns 0. In every other cycle ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low.
 
 ID and STATUS are served in the APB domain and complete in the second access cycle. Every other access is handed to the core domain by a four-phase request and acknowledge and completes after both synchronizers and the core's processing, within 16 ``pclk`` cycles of the setup cycle while ``core_ready`` stays high. Accesses are handled one at a time and take effect in the order in which they complete.
 
