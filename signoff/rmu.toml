@@ -1,0 +1,77 @@
+include = "signoff/rmu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rmu.sdc"]
+vars = { RMU_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rmu.sdc"]
+vars = { RMU_MODE = "shift" }
+
+[[macro]]
+name = "rmu_tile"
+lef = "build/tile/rmu_tile.lef"
+gds = "build/tile/final.gds"
+lib = { slow = "build/tile/rmu_tile_slow.lib", fast = "build/tile/rmu_tile_fast.lib", typical = "build/tile/rmu_tile_typical.lib" }
+
+# in shift mode the functional ports keep their functional budgets against clk
+[[timing.port]]
+name = ["hdr_valid", "hdr_data*"]
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["em_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["res_*", "hdr_ready"]
+modes = ["shift"]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = ["hdr_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.370]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asynchronous reset pins, each entering a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_config.ack", "u_config.ready_count*"]
+reason = "four-phase request and acknowledge, and core_ready into the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_addr", "u_apb.request_wdata", "u_apb.request_write", "u_config.response_rdata", "u_config.response_error"]
+reason = "held stable while the synchronized request or acknowledge that qualifies them is high"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the layout flow after synthesis"
