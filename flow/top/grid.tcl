@@ -1,0 +1,100 @@
+source flow/common/kit.tcl
+source flow/top/settings.tcl
+
+set build [flow_setting BUILD_DIR build/top]
+set tile_build [flow_setting TILE_BUILD build/tile]
+
+read_lef $tile_build/rmu_tile.lef
+read_db $build/floorplan.odb
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set die [$block getDieArea]
+set die_middle_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set die_middle_y [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+set half_pitch [expr {$strap_pitch / 2}]
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+# rails and straps of the top's own regions, cut around the tiles
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -pitch $strap_pitch \
+  -spacing [expr {$half_pitch - $m5_strap_width}] -offset $own_strap_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M6 -width $m6_strap_width -pitch $strap_pitch \
+  -spacing [expr {$half_pitch - $m6_strap_width}] -offset $own_strap_offset -starts_with POWER
+
+# An M7 pair of VSS and then VDD, 2.16 um apart, stands over the tile's M5 straps
+# of the same nets, whose VDD strap lies 1.08 um east of the tile's middle. The
+# column pitch is a whole number of M7 pitches, so this holds in every column.
+set tile [$block findInst u_tile0]
+set tile_middle [ord::dbu_to_microns [expr {([[$tile getBBox] xMin] + [[$tile getBBox] xMax]) / 2}]]
+set m7_vdd [expr {$tile_middle + $tile_strap_offset}]
+set m7_offset [expr {fmod($m7_vdd - $half_pitch - $core_left + 100 * $m7_strap_pitch, $m7_strap_pitch)}]
+add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
+  -spacing [expr {$half_pitch - $m7_strap_width}] -offset $m7_offset -starts_with GROUND
+
+# M8 and M9 for power alone, VDD and VSS half a pitch apart, so that two straps
+# of each net pass under every bump
+set bump_half [expr {$bump_strap_pitch / 2}]
+set m8_offset [expr {fmod($die_middle_y - $bump_half / 2 - $core_bottom + 100 * $bump_strap_pitch, $bump_strap_pitch)}]
+set m9_offset [expr {fmod($die_middle_x - $bump_half / 2 - $core_left + 100 * $bump_strap_pitch, $bump_strap_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width $bump_strap_width -pitch $bump_strap_pitch \
+  -spacing [expr {$bump_half - $bump_strap_width}] -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -pitch $bump_strap_pitch \
+  -spacing [expr {$bump_half - $bump_strap_width}] -offset $m9_offset -starts_with POWER
+
+# The cut pitches keep the vias above M6 within the kit's via spacing rules.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles join at their M6 pins
+define_pdn_grid -name tiles -macro -cells {rmu_tile} -voltage_domains CORE -halo 0.5
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# Bumps on a square pitch centred on the die, VDD and VSS alternating in both
+# directions. Each bump feeds the M9 straps of its net that pass under it.
+set bumps [open $build/bumps.csv w]
+puts $bumps "net,x_um,y_um"
+set reach [expr {int(floor(($die_middle_x - $core_left - $bump_size / 2) / $bump_pitch))}]
+set sources {VDD {} VSS {}}
+for {set column -$reach} {$column <= $reach} {incr column} {
+  for {set row -$reach} {$row <= $reach} {incr row} {
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set x [expr {$die_middle_x + $column * $bump_pitch}]
+    set y [expr {$die_middle_y + $row * $bump_pitch}]
+    puts $bumps [format "%s,%.3f,%.3f" $net $x $y]
+    set first [expr {$net eq "VDD" ? $x - $bump_half / 2 : $x + $bump_half / 2}]
+    foreach strap [list $first [expr {$first + ($net eq "VDD" ? 1 : -1) * $bump_half * 2}]] {
+      if {abs($strap - $x) < $bump_size / 2} {
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap $y]
+      }
+    }
+  }
+}
+close $bumps
+set points [open $build/power_sources.toml w]
+dict for {net list} $sources {
+  puts $points "sources.$net = \[[join $list {, }]\]"
+}
+close $points
+
+write_db $build/grid.odb
+write_def $build/grid.def
