@@ -13,7 +13,7 @@ SLOW_LIBS := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
              $(KIT_LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
              $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
-.PHONY: all synth place bench early check signoff clean FORCE
+.PHONY: all synth place bench early check check-floorplan pictures signoff clean FORCE
 all: place
 
 # a stamp whose date moves only when the content of its inputs does, so that a fresh
@@ -38,6 +38,23 @@ synth: $(BUILD)/tile/synth.v $(BUILD)/top/synth.v
 bench:
 	signoff run signoff/rmu_tile.toml --only lock,design,bench --out $(BUILD)/signoff/rmu_tile.bench
 	signoff run signoff/rmu.toml --only lock,design,bench --out $(BUILD)/signoff/rmu.bench
+
+# small copies of the layout pictures for runs/ and the README
+pictures: $(BUILD)/tile/place.png $(BUILD)/top/place.png
+	convert $(BUILD)/tile/place.png -resize 200x -colors 64 runs/rmu_tile_place.png
+	convert $(BUILD)/top/place.png -resize 360x -colors 64 runs/rmu_place.png
+
+# the placed levels against the floorplan targets, and the check against planted faults
+check-floorplan: $(BUILD)/tile/place.odb $(BUILD)/top/place.odb
+	CHECK_LEVEL=tile CHECK_DEF=$(BUILD)/tile/place.def CHECK_SYNTH_CELLS=$(BUILD)/tile/cells.txt CHECK_TOP_LAYER=M6 \
+	  $(OPENROAD) -python -exit scripts/check_floorplan.py
+	CHECK_LEVEL=top CHECK_DEF=$(BUILD)/top/place.def CHECK_LEFS=$(BUILD)/tile/rmu_tile.lef CHECK_TOP_LAYER=M7 \
+	  $(OPENROAD) -python -exit scripts/check_floorplan.py
+	sh tests/floorplan_faults.sh $(BUILD)/tile/place.def $(BUILD)/tile/cells.txt
+
+early: $(BUILD)/tile/place.odb $(BUILD)/top/place.odb
+	signoff run signoff/rmu_tile.toml --early $(BUILD)/tile/place.def --out $(BUILD)/signoff/rmu_tile.early
+	signoff run signoff/rmu.toml --early $(BUILD)/top/place.def --out $(BUILD)/signoff/rmu.early
 
 clean:
 	rm -rf $(BUILD)/tile $(BUILD)/top $(BUILD)/signoff

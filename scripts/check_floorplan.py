@@ -154,7 +154,7 @@ def top_checks(block):
     check(not wrong, f"north row R0, south row MX ({', '.join(wrong) or 'all'})")
 
     columns = sorted({t.getBBox().xMin() for t in tiles})
-    width = tiles[0].getBBox().dx()
+    width = tiles[0].getBBox().xMax() - tiles[0].getBBox().xMin()
     channels = [um(b - a - width) for a, b in zip(columns, columns[1:])]
     check(len(columns) == 4 and all(0 <= c <= 12.0 for c in channels),
           f"four columns, channels {', '.join(f'{c:.2f}' for c in channels)} um (12 um at most)")

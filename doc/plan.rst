@@ -1,0 +1,288 @@
+Nisida-RMU plan
+===============
+
+Nisida-RMU is the range-match unit of one match-action stage of a 12.8 Tb/s switch, built in ASAP7 for a 1.35 GHz core clock. In each cycle it takes one 1,024-bit packet header vector (32 containers of 32 bits) and the stage's exact-match result. A crossbar at the top selects two 32-bit key fields for each of eight tiles. Each tile compares both keys against ``ENTRIES`` range entries and returns the lowest matching entry with its action pointer. The top merges the eight tile results with the exact-match result by configured priority and returns one result eight cycles after the header was accepted. Rules, crossbar selects, priorities and the default action are written over APB.
+
+The unit takes one header in every cycle, which is 1.35 billion lookups a second. It contains no memory macros. The rule bounds are compare operands read in every cycle, so they are held in flip-flops behind clock gates that open only when an entry is committed.
+
+Ports, registers and the behaviour seen at them, resets included, are specified in *Nisida-RMU interface*. This document gives the structure, floorplan, clocking, power grid and budgets that the implementation follows.
+
+Levels, clocks and modes
+------------------------
+
+=========================  ==================================================================
+Item                       Value
+=========================  ==================================================================
+Top level                  ``rmu``, the top's own logic and eight tile placements
+Tile, hardened             ``rmu_tile``, instances ``u_tile0`` to ``u_tile7``
+Sizing parameter           ``ENTRIES`` of ``rmu_tile``, planned 32, accepted range 20 to 36
+Core clock                 ``clk``, 740.7 ps (1.35 GHz)
+APB clock                  ``pclk``, 4 ns (250 MHz), asynchronous to ``clk``
+Resets                     ``rst_n`` (core) and ``presetn`` (APB), active low
+Routing layers             tile M1 to M6, top M1 to M7, M8 and M9 for power only
+=========================  ==================================================================
+
+=======  ===============  ===============  ==============================================
+Mode     ``scan_mode``    ``scan_en``      Clocks
+=======  ===============  ===============  ==============================================
+func     0                0                ``clk`` at 740.7 ps, ``pclk`` at 4 ns
+shift    1                free             ``clk`` at 10 ns (100 MHz), also on the APB domain
+=======  ===============  ===============  ==============================================
+
+``scan_mode`` is set by case analysis in both modes, so the clock multiplexer of the APB domain never appears as a live clock mux. ``scan_en`` is set to 0 in ``func`` and left free in ``shift``, so the shift constraints time both the shift paths and the capture cycle (see Test).
+
+Every flip-flop has a synchronous reset or none. Clock gates, the clock multiplexer and the synchronizers are instantiated through wrappers.
+
+Pipeline
+--------
+
+=====  ==========================================  ===================================================
+Stage  Place                                       Registers
+=====  ==========================================  ===================================================
+S1     west strip, beside each container's pins    header, header valid and exact-match input registers
+S2     crossbar block, west end of the spine       16 key registers, two 32-bit keys for each tile
+S3     tile, at its pins                           key registers
+S4     tile, at each entry                         entry match vector
+S5     tile, at each group of eight entries        group winner (hit, entry, action)
+S6     tile, at its pins                           tile result (hit, entry, action)
+S7     spine, at each tile column                  column merge of the north and the south tile
+S8     east end of the spine                       final merge with the exact match, output registers
+=====  ==========================================  ===================================================
+
+A header accepted in cycle n gives its result on ``res_*`` in cycle n+8. The eight cycles include both port registers. The specification allows at most nine, so one cycle is held in reserve. It is spent only on a stage that placed timing shows cannot be closed by restructuring its logic, and would then be added to the RTL and to *Nisida-RMU interface* together. Every stage is one cycle from register to register, with no multicycle path.
+
+S2 drives the tile pins directly, with no separate transport stage. Inside the tile, keys at the pins in cycle n give ``match_*`` in cycle n+4. The exact-match result is carried from its S1 register through six delay registers beside the spine and meets the tile results of its own header at S8. S7 and S8 are one-hot priority selects driven by a registered nine-by-nine mask of which source beats which, and S8 uses a copy of that mask delayed by one cycle so that a header is merged under one priority setting.
+
+Stage budget
+------------
+
+A stage has about 530 ps for logic and wire at the slow corner (SS, 0.63 V, 100 C).
+
+=====================================================  =============
+Item                                                   ps
+=====================================================  =============
+clock period at 1.35 GHz                               740.7
+setup uncertainty                                      -22
+5% derate over a full-period path                      -37
+scan flip-flop clock-to-output, low Vt                 -100
+scan flip-flop setup                                   about -50
+logic and wire                                         about 530
+=====================================================  =============
+
+The compare (S3 to S4) and the two encode stages are the tightest. At S3 to S4 each key bit drives 2 x ``ENTRIES`` comparator inputs spread over the height of the tile, and S5 to S6 gathers the group winners from that height back to the pins. Their RTL is restructured before any other stage. The encode is a priority-select tree that gathers once toward the pins, and entries are stacked along the tile's height so that each group of eight is local.
+
+Sizing
+------
+
+An entry holds ``lo_a``, ``hi_a``, ``lo_b`` and ``hi_b`` (32 bits each), ``valid`` and a 20-bit action pointer, 149 bits in all, and the compare stage holds 4 x ``ENTRIES`` 32-bit comparators. The plan takes 35,000 cells for each tile and 25,000 for the top's own logic, most of it the crossbar, which makes 8 x 35,000 + 25,000 = 305,000 placed cells. The sign-off configurations accept up to twice these counts (70,000 and 50,000).
+
+``ENTRIES`` is set from the first synthesis. The tile is first synthesized at ``ENTRIES`` = 32 with its hierarchy kept. The count of one entry N_e (its registers, comparators and share of the encode) is read from that report, and the rest of the tile is N_0 = N(32) - 32 N_e. ``ENTRIES`` is then the whole number from 20 to 36 for which N_0 + ``ENTRIES`` x N_e is nearest 35,000, and the tile is synthesized again at that value. If the count at 36 is still below 35,000, or the count at 20 still above it, the planned size in this section is corrected to the synthesized one and no logic is added or removed to reach it.
+
+The tile core follows from the synthesized cell area A (tap cells included) at the starting utilization of 68% and an aspect of 1:2 (width to height)::
+
+   core area = A / 0.68
+   W = sqrt(core area / 2),  H = 2 W
+
+W is rounded to whole sites (0.054 um) and H to whole rows (0.27 um). The planned outline assumes about 0.122 um² a cell, so 35,000 cells give A = 4,270 um², a core area of 6,280 um² and W = 56 um, H = 112 um (415 rows). Registers alone take a large part of this. The entry store has 32 x 149 = 4,768 flip-flops and the staging, pin, pipeline and read registers about 460 more, which at 0.36 um² a scan flip-flop (SDFHx1) is about 1,900 um². The outline is taken from the synthesized area, not from the cell count.
+
+=============================  ===============  ========================
+Figure                         Planned          First synthesis
+=============================  ===============  ========================
+``ENTRIES``                    32               36
+cells of one tile              35,000           16,485
+cell area of one tile          4,270 um²        3,073.9 um²
+tile core area at 68%          6,280 um²        4,562.6 um² (taps in)
+tile core W x H                56 um x 112 um   47.736 um x 95.580 um
+tile outline W x H                              49.896 um x 97.740 um
+cells of the top's own logic   25,000           14,103
+cells of the unit              305,000          145,983
+=============================  ===============  ========================
+
+The first synthesis (recorded in runs/sizing.rst) gave about 478 cells an entry, so the planned 35,000 cells would need about 75 entries. ``ENTRIES`` is therefore 36, the top of its accepted range, and the planned size is corrected to the synthesized one: 16,485 cells a tile and 14,103 of the top's own, 145,983 for the unit before scan, clock trees and repair. No logic was added to reach the estimate. The outline above is the one that the starting utilization gives for this netlist, with the tap cells counted. The scan flip-flops, which are larger than the plain ones, are swapped in after the floorplan, so the placed tile stands at about 80%.
+
+Floorplan
+---------
+
+The die is square. Eight tiles stand in four columns and two rows, with plain channels of width c between the columns. A horizontal spine runs west to east between the rows, and a west strip of width w runs the full height of the west edge. Data flows from the west strip along the spine to the east edge.
+
+With tile width W (tile height 2W), east margin e and north and south margins n and s, the width and height of the die are equal::
+
+   4W + 3c + w + e = 4W + spine + n + s
+
+so the spine is 3c + w + e - n - s wide, independent of W. W is the width of the tile's outline, which is its core width plus the core margin. The tile column pitch W + c must be a whole multiple of the top's M7 strap pitch p, so that every tile meets the top grid at the same points. With W = 49.896 um and p = 8.64 um (twice the tile's strap pitch of 4.32 um), the least such pitch that leaves a channel is 7p = 60.48 um, so c = 10.584 um, within the specification's 12 um. The spine was first taken at 56.7 um, for which the first global route overflowed by about 1,900 to 3,400 edges, nearly all crossbar wiring, and at 68.58 um the overflow fell to about 40 (runs/place.rst). With n = s = 4.05 um and e = 4.104 um, the square then fixes the die side at 2 x 97.74 + 68.58 + 8.1 = 272.16 um and the west strip at 272.16 - 4 x 49.896 - 3 x 10.584 - 4.104 = 36.72 um.
+
+=================  ========================  ==================================
+Column             x (um)                    Tiles (north R0, south MX)
+=================  ========================  ==================================
+0                  36.720 to 86.616          ``u_tile0``, ``u_tile1``
+1                  97.200 to 147.096         ``u_tile2``, ``u_tile3``
+2                  157.680 to 207.576        ``u_tile4``, ``u_tile5``
+3                  218.160 to 268.056        ``u_tile6``, ``u_tile7``
+=================  ========================  ==================================
+
+The south row spans y = 4.05 to 101.79 um, the spine 101.79 to 170.37 um and the north row 170.37 to 268.11 um. The north row is placed R0 and the south row MX. All signal pins of ``rmu_tile`` sit on its south edge, so in both rows they face the spine. The tile has 176 signal pins on its south edge, on M3 and M5 in alternating slots, grouped outward from ``clk`` at the middle of the edge.
+
+The west strip holds the S1 registers in container order beside their pins, containers 0 to 15 north of the spine and 16 to 31 south of it. Their outputs run along the strip on M3 and M5 to the crossbar block, 512 from each half. Across 36.72 um the strip has 1,020 M3 and 765 M5 tracks, so at the spine the 512 wires of one half take 29% of the raw tracks. The APB slave, its synchronizers and the clock multiplexer sit at the south end of the strip beside ``pclk`` and ``presetn``.
+
+The crossbar block fills the west end of the spine. Each of the 512 key bits is a 32-way one-hot AND-OR of 16 AO22 cells and a 16-input OR tree, about five levels, driven by registered one-hot selects decoded from the 5-bit select of each key. The placer gathers this logic at the west end of the spine by itself. A fence around the crossbar's registers, or around them and their fan-in, made the first global route far worse (about 52,000 to 312,000 edges over), because it packed the 1,024 header wires into the fence's edge, so the crossbar is left unfenced while the S1 and APB registers are fenced in the strip.
+
+The rest of the spine carries the 512 key wires, the registered ``cfg_`` bus with one register stage at each column, the reset distribution, the exact-match delay line, the S7 column merges between the two tiles of each column, the S8 merge and output registers at the east end, and the scan wiring. These run mostly on M4 and M6. The channels and a band of 2.97 um along the tiles' north and south edges hold no rows, which leaves room for the tiles' pin wiring.
+
+=====  =========================================================  =====  ======================================
+Edge   Ports                                                      Pins   Position
+=====  =========================================================  =====  ======================================
+west   ``hdr_data``                                               1,024  full length, north and south of the spine, in container order
+west   ``hdr_valid``, ``hdr_ready``                               2      at the spine
+west   ``clk``, ``rst_n``, ``em_hit``, ``em_action``              23     at the spine
+east   ``res_valid``, ``res_hit``                                 2      at the spine
+east   ``res_action``, ``res_source``, ``res_entry``              30     beside the spine
+east   ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``      34     north and south of the result pins
+south  ``pclk``, ``presetn``                                      2      west end
+south  ``apb_*``                                                  85     west end, beside the APB slave
+=====  =========================================================  =====  ======================================
+
+No port sits on the north edge.
+
+Clocks
+------
+
+``clk`` enters on the west edge at the spine. Its tree is a trunk along the spine, balanced to the eight tile clock pins and to the top's own registers.
+
+================================  ============  =========================
+Figure                            Plan          Specification's limit
+================================  ============  =========================
+insertion inside a tile           280 ps        380 ps
+``clk`` pin to tile clock pins    250 ps
+``clk`` pin to any flip-flop      about 560 ps  650 ps
+skew within a tile                60 ps         60 ps
+skew across the unit              120 ps        120 ps
+================================  ============  =========================
+
+The mean arrival at the tile registers is 250 + 280 = 530 ps, and the latest tile register is at about 530 + 30 = 560 ps, which leaves 90 ps below the 650 ps limit. The top's registers are balanced to the same mean and lie, with the tile registers, within the 120 ps unit skew. The port registers are also clocked at the mean, because sign-off counts the port budgets from the mean clock arrival at the unit's registers. The neighbouring units of the stage are built to the same insertion delay, so their port timing meets this unit's at that mean. The skew report lists the arrival of every port register against the mean.
+
+Clock gates are integrated clock-gating cells with their test enable tied to ``scan_en``. A tile has one gate for the bounds of each entry, one for its action and one for each staging word, which is 2 x 36 + 5 = 77 gates at ``ENTRIES`` = 36. The 36 ``valid`` bits run on the free clock with a load enable.
+
+``pclk`` enters on the south edge at the west end and clocks only the APB slave and its synchronizers. A clock multiplexer at the root of the APB domain passes ``clk`` instead of ``pclk`` while ``scan_mode`` is high, so every register shifts on the core clock port in test. In ``func`` the paths between the two domains are bounded by the specification's maximum delay of 740 ps for crossings and asynchronous inputs. That bound is safe because every crossing is either a two-flop synchronizer or address and data held stable by the four-phase handshake while its request is up.
+
+Power grid
+----------
+
+Supply comes from a bump array on a 50 um pitch, centred on the die, with VDD and VSS alternating in both directions. On the 272.16 um die this gives five rows and five columns at 36.08, 86.08, 136.08, 186.08 and 236.08 um, 13 VDD and 12 VSS bumps.
+
+=====  ===============  ==========================================================
+Level  Layers           Use
+=====  ===============  ==========================================================
+top    M9, M8           power only, straps under the bump columns and rows
+top    M7               VDD and VSS straps at pitch p = 8.64 um, and the top's signals
+top    M1, M2, M5, M6   rails and straps in the strip and the spine
+tile   M1, M2           rails
+tile   M5, M6           straps, the M6 straps are the tile's supply pins
+=====  ===============  ==========================================================
+
+The tile's M6 straps run across the full tile width and are symmetric about the tile's horizontal centre line, so MX keeps VDD on VDD. Because the column pitch is a whole multiple of p and MX does not move a strap along x, the M7 straps cross every tile's M6 straps at the same offsets from its west edge.
+
+The specification's limit is 3% static drop per rail at 1.25 times the peak workload's power. Static drop scales with current, so this is 3% / 1.25 = 2.4% at the workload's own power. It is shared between the levels, since their drops add:
+
+==================================  ========  ==============
+Share at the workload's power       Percent   mV at 0.63 V
+==================================  ========  ==============
+inside a tile                       0.5%      3.2
+bumps to the tile pins (top)        1.9%      12.0
+total                               2.4%      15.1
+==================================  ========  ==============
+
+The tile's IR run feeds each M6 strap only at the points where the top's M7 straps will cross it. The drop along M6 between those crossings is therefore counted in the tile's share, and the width and pitch of the tile's M5 and M6 straps are set so that the tile meets 0.5% with that feed. The top's run feeds each rail at its own bumps only and takes the tile current at the tile pins. Both runs use the activity of the peak workload (all 8 x ``ENTRIES`` entries valid with overlapping ranges, a random header every cycle and continuous APB writes) with all eight tiles in place.
+
+Port budgets of the tile
+------------------------
+
+The tile's port budgets are the project's and are set in the tile's sign-off configuration. Like the top's, they are counted from the mean clock arrival at the registers, so the top's part and the tile's part of a path across the boundary add up to one period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget
+   * - ``key_valid``, ``key_a``, ``key_b``, ``cfg_write``, ``cfg_read``, ``cfg_addr``, ``cfg_wdata``, ``rst_n``
+     - func
+     - input delay 0 to 400 ps
+   * - ``match_*``, ``cfg_rdata``
+     - func
+     - output delay 0 to 350 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - shift
+     - 4 ns in and out
+
+An input that arrives 400 ps after the mean leaves the tile 740.7 - 400 = 340.7 ps, less setup and uncertainty, from the pin to its pin register. An output delay of 350 ps leaves the top 350 ps after the tile's pin register, and the tile 390.7 ps to reach its pin. The two cross-boundary stages fit as follows, with repeated wire taken at about 0.9 ps/um at the slow corner.
+
+=====================  ====================================  ===================================
+S2 to S3               Top, S2 register to tile pin          Tile, pin to S3 register
+=====================  ====================================  ===================================
+budget                 400 ps                                340.7 ps
+clock-to-output        100 ps
+wire and buffers       225 ps (up to about 250 um of spine)  60 ps
+setup, uncertainty                                           50 ps, 22 ps
+5% derate              16 ps                                 3 ps
+total                  341 ps                                135 ps
+margin                 59 ps                                 206 ps
+=====================  ====================================  ===================================
+
+=====================  ====================================  ===================================
+S6 to S7               Tile, S6 register to pin              Top, tile pin to S7 register
+=====================  ====================================  ===================================
+budget                 390.7 ps                              350 ps
+clock-to-output        100 ps
+wire and buffers       40 ps                                 72 ps (up to about 80 um)
+logic                                                        60 ps (column merge select)
+setup, uncertainty                                           50 ps, 22 ps
+5% derate              7 ps                                  7 ps
+total                  147 ps                                211 ps
+margin                 244 ps                                139 ps
+=====================  ====================================  ===================================
+
+Each path sums to 740.7 ps, and the combined margin of each (265 ps and 383 ps) covers the 120 ps by which the launching and capturing registers may differ in clock arrival. S7 to S8 stays inside the top and carries up to about 230 um of wire from column 0 to the east end, well within one stage.
+
+Resets
+------
+
+``rst_n`` enters on the west edge at the spine and passes a two-flop synchronizer on ``clk``. It is then distributed as a registered synchronous reset. One register beside the synchronizer resets the top's core logic, and ``hdr_ready`` is loaded from the synchronizer in parallel with it. A second register at each tile column drives the ``rst_n`` pins of its two tiles. The tiles leave reset one cycle after S1, while the first accepted header reaches S3 two cycles after S1, so no stage is still in reset when that header arrives. ``hdr_ready`` is low while the header pipeline is in reset and rises in the cycle in which S1 leaves reset.
+
+``core_ready`` is low while the core domain is in reset and for 64 ``clk`` cycles after, and passes a two-flop synchronizer into the APB domain. The core takes a request from the APB side only on a rising edge of the synchronized request seen while ``core_ready`` is high. A request raised before or during a core reset is ignored until it falls.
+
+``presetn`` enters on the south edge at the west end, passes a two-flop synchronizer in the APB domain and is distributed as a registered synchronous reset there. After its release the APB side holds ``apb_pready`` low for 16 ``pclk`` cycles and then starts no request until the acknowledge it sees is low.
+
+No flip-flop that must be reset sits behind a clock gate that stays shut during reset. Bounds, actions and staging words are not reset. What each reset does at the ports is specified in *Nisida-RMU interface*, section "Resets".
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. Each tile has two chains, stitched by placement. At the top, chains 0 to 15 each join one tile chain to a segment of the top's registers, also stitched by placement, and the APB domain's registers form one segment of their own on one of these chains. All chains shift on ``clk`` with ``scan_mode`` high. Lock-up latches are placed wherever a chain passes between a tile and the top, and at both ends of the APB segment, whose clock branch is not balanced to the core's. No chain ends on the first stage of a synchronizer.
+
+``scan_en`` enters on the east edge and drives a buffer tree to the scan enable of every flip-flop and the test enable of every clock gate in the top, and to the ``scan_en`` pin of each tile, which has a tree of its own. In ``shift`` it is a 4 ns input against the 10 ns clock. Because ``scan_en`` is left free in ``shift``, the capture paths between the APB and core registers, which share ``clk`` in test, are timed as synchronous paths for setup and hold, and their hold is repaired in that mode. In ``func`` the same paths are asynchronous crossings.
+
+Two checks belong to the project: a scan shift simulation through every chain with only ``clk`` toggling, and a four-state reset simulation in which no control output is unknown after reset.
+
+Budgets
+-------
+
+These are the specification's targets. Timing is at SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at FF. Port delays are counted from the mean clock arrival, with a minimum of 0 ps.
+
+====================================  ===============================================================
+Target                                Figure
+====================================  ===============================================================
+setup                                 uncertainty 22 ps, about 530 ps of logic and wire a stage
+hold                                  uncertainty 8 ps, at SS and FF
+input delay                           header 330 ps, exact match 300 ps, APB 1.6 ns, scan 4 ns in shift
+output delay                          result 370 ps, APB 1.6 ns, scan 4 ns in shift
+port drive and load                   BUFx4_ASAP7_75t_R, 10 fF
+crossings and asynchronous inputs     at most 740 ps
+clock insertion                       380 ps in a tile, 650 ps from the ``clk`` pin to any flip-flop
+skew                                  60 ps in a tile, 120 ps across the unit
+SLVT share                            at most 32% of cells
+tile starting utilization             68%
+channels between tiles                at most 12 um
+static IR drop                        3% per rail at 1.25 times the workload's power, shared as 0.5% in a tile and 1.9% at the top at the workload's power
+latency                               at most 9 cycles, fixed (planned 8)
+throughput                            one lookup a cycle, 1.35 lookups a ns
+====================================  ===============================================================
