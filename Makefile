@@ -13,7 +13,7 @@ SLOW_LIBS := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
              $(KIT_LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
              $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
-.PHONY: all synth place bench early check check-floorplan pictures signoff clean FORCE
+.PHONY: all synth place function early check check-floorplan pictures clean FORCE
 all: place
 
 # a stamp whose date moves only when the content of its inputs does, so that a fresh
@@ -32,12 +32,18 @@ $(BUILD)/top/synth.inputs: FORCE
 
 include tools/synth.mk
 -include tools/layout.mk
+-include tools/route.mk
 
 synth: $(BUILD)/tile/synth.v $(BUILD)/top/synth.v
 
-bench:
-	signoff run signoff/rmu_tile.toml --only lock,design,bench --out $(BUILD)/signoff/rmu_tile.bench
-	signoff run signoff/rmu.toml --only lock,design,bench --out $(BUILD)/signoff/rmu.bench
+# sign-off's checks of the RTL and its testbench, for each level
+SIGNOFF_CORES ?= 8
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+function:
+	signoff run signoff/rmu_tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rmu_tile.function
+	signoff run signoff/rmu.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rmu.function
+
+check: function place early check-floorplan
 
 # small copies of the layout pictures for runs/ and the README
 pictures: $(BUILD)/tile/place.png $(BUILD)/top/place.png

@@ -70,7 +70,9 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/rmu_model.sv",
-  "macros": [],
+  "macros": [
+    "rmu_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",

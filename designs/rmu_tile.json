@@ -46,7 +46,15 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets",
+      "+test=commits",
+      "+test=config",
+      "+test=corners",
+      "+test=errors",
+      "+test=mixed"
     ]
   },
   "spec": "doc/interface.rst",
