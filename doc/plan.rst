@@ -257,7 +257,7 @@ No flip-flop that must be reset sits behind a clock gate that stays shut during 
 Test
 ----
 
-Every flip-flop is a scan flip-flop. Each tile has two chains, stitched by placement. At the top, chains 0 to 15 each join one tile chain to a segment of the top's registers, also stitched by placement, and the APB domain's registers form one segment of their own on one of these chains. All chains shift on ``clk`` with ``scan_mode`` high. Lock-up latches are placed wherever a chain passes between a tile and the top, and at both ends of the APB segment, whose clock branch is not balanced to the core's. No chain ends on the first stage of a synchronizer.
+Every flip-flop is a scan flip-flop. Each tile has two chains, stitched by placement. At the top, chains 0 to 15 each join one tile chain to a segment of the top's registers, also stitched by placement, and the APB domain's registers form one segment of their own on one of these chains. All chains shift on ``clk`` with ``scan_mode`` high. A lock-up latch is placed wherever a chain passes from a tile to the top's own segment. The APB segment runs from its latch straight to its ``scan_out`` port, and its clock branch, which is not balanced to the core's, is timed against the core in shift mode like every other capture path. No chain ends on the first stage of a synchronizer.
 
 ``scan_en`` enters on the east edge and drives a buffer tree to the scan enable of every flip-flop and the test enable of every clock gate in the top, and to the ``scan_en`` pin of each tile, which has a tree of its own. In ``shift`` it is a 4 ns input against the 10 ns clock. Because ``scan_en`` is left free in ``shift``, the capture paths between the APB and core registers, which share ``clk`` in test, are timed as synchronous paths for setup and hold, and their hold is repaired in that mode. In ``func`` the same paths are asynchronous crossings.
 
