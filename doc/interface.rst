@@ -123,7 +123,7 @@ Resets
 
 A core reset (``rst_n`` alone) clears every entry's ``valid``, sets ``XSEL``, ``PRIO`` and ``DEFAULT`` to their reset values and empties the lookup pipeline. Results of headers accepted in the eight cycles before the reset reaches the core may be lost. ``hdr_ready`` is low while the header pipeline is in reset and rises in the first cycle in which a header can be accepted, from two to four ``clk`` cycles after ``rst_n`` rises. A header in that cycle is accepted and gives its result. The APB domain goes on serving ID and STATUS, and ends core accesses with PSLVERR until ``core_ready`` is high again. The core accepts a request only when its rising edge is seen while ``core_ready`` is high, so a request raised before or during its reset is ignored until it falls.
 
-An APB reset (``presetn`` alone) returns the slave to idle and leaves tables, selects, priorities and lookups unchanged. A core access in progress when it comes may or may not take effect, and no acknowledge of it is ever taken for a later access. While ``presetn`` is low and for 16 ``pclk`` cycles after its synchronized release, ``apb_pready`` stays low. An access may start in the first cycle after ``presetn`` rises; it waits and then completes normally.
+An APB reset (``presetn`` alone) returns the slave to idle and leaves tables, selects, priorities and lookups unchanged. A core access in progress when it comes may or may not take effect, and no acknowledge of it is ever taken for a later access. The master holds ``apb_psel`` and ``apb_penable`` low while ``presetn`` is low, as APB requires. While ``presetn`` is low and for 16 ``pclk`` cycles after its synchronized release, ``apb_pready`` stays low, and an access is completed only in its own access phase, so an access cut off by the reset is never completed in a later one. An access may start in the first cycle after ``presetn`` rises; it waits and then completes normally.
 
 With both resets applied together, the unit comes up as after each alone. After reset no output is unknown.
 

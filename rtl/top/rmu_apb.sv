@@ -45,6 +45,7 @@ module rmu_apb
   logic                           ack_sync;
   logic                           ready_sync;
   logic                           start;
+  logic                           access;
   logic                           local_paddr;
   logic                           local_held;
   logic [DATA_WIDTH-1:0]          local_rdata;
@@ -69,6 +70,7 @@ module rmu_apb
 
   // the access cycle that apb_pready ends is not a new access
   assign start = state == IDLE && apb_psel && !(apb_penable && apb_pready);
+  assign access = apb_psel && apb_penable;
 
   // held stable for the core domain while the request is high
   always_ff @(posedge clk) begin
@@ -108,14 +110,16 @@ module rmu_apb
             end
           end
         end
-        REPLY: begin
+        // an access completes only in its access phase, so that one cut off by presetn
+        // is never completed in the next access while the reset is still in its synchronizer
+        REPLY: if (access) begin
           apb_pready <= 1'b1;
           apb_pslverr <= !local_held || request_write;
           apb_prdata <= {DATA_WIDTH{local_held && !request_write}} & local_rdata;
           state <= IDLE;
         end
         WAIT: begin
-          if (ack_sync || !ready_sync) begin
+          if (access && (ack_sync || !ready_sync)) begin
             apb_pready <= 1'b1;
             apb_pslverr <= !ack_sync || response_error;
             apb_prdata <= {DATA_WIDTH{ack_sync && !request_write}} & response_rdata;
