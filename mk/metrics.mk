@@ -1,0 +1,106 @@
+STA ?= sta
+OPENROAD ?= openroad
+METRICS := $(BUILD)/metrics
+
+TILE_FINAL := $(BUILD)/tile/final
+TOP_FINAL := $(BUILD)/top/final
+TILE_LEF := $(BUILD)/tile/rmu_tile.lef
+
+# Parasitics come from sign-off's extraction after a whole run of the level.
+# A level set to layout takes them from its final DEF instead, extracted here
+# with the kit's rules, while sign-off has not run on it yet.
+TILE_PARASITICS ?= signoff
+TOP_PARASITICS ?= signoff
+tile_spef = $(if $(filter signoff,$(TILE_PARASITICS)),$(BUILD)/signoff/rmu_tile/parasitics/$(1).spef,$(METRICS)/parasitics/tile.spef)
+top_spef = $(if $(filter signoff,$(TOP_PARASITICS)),$(BUILD)/signoff/rmu/parasitics/$(1).spef,$(METRICS)/parasitics/top.spef)
+ifneq ($(filter layout,$(TILE_PARASITICS) $(TOP_PARASITICS)),)
+metrics-clock metrics-timing-setup metrics-timing-hold metrics-timing-shift: metrics-parasitics
+endif
+
+# a planted fault that the check must catch: $(1) name, $(2) command
+define expect_fail
+	@if $(2) > $(METRICS)/fault_$(1).log 2>&1; then echo "metrics fault $(1): not caught"; exit 1; \
+	  else echo "metrics fault $(1): caught ($$(grep -m1 '^FAIL' $(METRICS)/fault_$(1).log))"; fi
+endef
+
+.PHONY: metrics metrics-utilization metrics-channels metrics-clock metrics-slvt metrics-timing metrics-parasitics
+metrics: metrics-utilization metrics-channels metrics-clock metrics-slvt metrics-timing
+
+metrics-utilization:
+	@mkdir -p $(METRICS)
+	$(OPENROAD) -python -exit scripts/metrics/utilization.py $(TILE_FINAL).def $(BUILD)/tile/cells.txt
+	$(call expect_fail,utilization,METRICS_UTILIZATION_TARGET=0.60 \
+	  $(OPENROAD) -python -exit scripts/metrics/utilization.py $(TILE_FINAL).def $(BUILD)/tile/cells.txt)
+
+# the floorplan check's top channels, on the final layout; the fault moves the east column 3 um east
+metrics-channels:
+	@mkdir -p $(METRICS)
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_FINAL).def CHECK_LEFS=$(TILE_LEF) CHECK_TOP_LAYER=M7 \
+	  $(OPENROAD) -python -exit scripts/check_floorplan.py
+	sed -E 's/^(    - u_tile[67] rmu_tile \+ FIXED \( )218160 /\1221160 /' $(TOP_FINAL).def > $(METRICS)/wide_channel.def
+	@test $$(grep -c 'FIXED ( 221160 ' $(METRICS)/wide_channel.def) -eq 2 || { echo "fault not planted: channel"; exit 1; }
+	$(call expect_fail,channels,CHECK_LEVEL=top CHECK_DEF=$(METRICS)/wide_channel.def CHECK_LEFS=$(TILE_LEF) CHECK_TOP_LAYER=M7 \
+	  $(OPENROAD) -python -exit scripts/check_floorplan.py)
+	@rm -f $(METRICS)/wide_channel.def
+
+# clock arrivals at the slow corner, each level in its own session
+metrics-clock:
+	@mkdir -p $(METRICS)
+	METRICS_LEVEL=tile METRICS_NETLIST=$(TILE_FINAL).v METRICS_SPEF=$(call tile_spef,SS) \
+	  METRICS_SDC=constraints/rmu_tile.sdc METRICS_OUTPUT=$(METRICS)/tile_clock.tsv \
+	  $(STA) -no_splash -exit scripts/metrics/clock_arrivals.tcl > $(METRICS)/tile_clock.log 2>&1 \
+	  || { grep -v '^Warning' $(METRICS)/tile_clock.log | tail -5; exit 1; }
+	METRICS_LEVEL=top METRICS_NETLIST=$(TOP_FINAL).v METRICS_SPEF=$(call top_spef,SS) \
+	  METRICS_TILE_VIEW=$(BUILD)/tile/rmu_tile_slow.lib METRICS_SDC=constraints/rmu.sdc \
+	  METRICS_OUTPUT=$(METRICS)/top_clock.tsv \
+	  $(STA) -no_splash -exit scripts/metrics/clock_arrivals.tcl > $(METRICS)/top_clock.log 2>&1 \
+	  || { grep -v '^Warning' $(METRICS)/top_clock.log | tail -5; exit 1; }
+	python3 scripts/metrics/clock_tree.py $(METRICS)/tile_clock.tsv $(METRICS)/top_clock.tsv
+	$(call expect_fail,clock,METRICS_UNIT_SKEW_MAX=30 \
+	  python3 scripts/metrics/clock_tree.py $(METRICS)/tile_clock.tsv $(METRICS)/top_clock.tsv)
+
+metrics-slvt:
+	@mkdir -p $(METRICS)
+	python3 scripts/metrics/slvt_share.py $(TILE_FINAL).v $(TOP_FINAL).v
+	$(call expect_fail,slvt,METRICS_SLVT_MAX=0.02 python3 scripts/metrics/slvt_share.py $(TILE_FINAL).v $(TOP_FINAL).v)
+
+# both levels linked flat, setup at the slow corner and hold at the fast one, a session each;
+# hold in shift covers the scan paths between the tiles and the top
+flat_timing = METRICS_CORNER=$(1) METRICS_CHECK=$(2) METRICS_MODE=$(3) METRICS_TILE_NETLIST=$(TILE_FINAL).v \
+  METRICS_TOP_NETLIST=$(TOP_FINAL).v METRICS_TILE_SPEF=$(call tile_spef,$(1)) METRICS_TOP_SPEF=$(call top_spef,$(1)) \
+  METRICS_SDC=constraints/rmu.sdc METRICS_OUTPUT=$(METRICS)/flat_$(2)_$(3).txt $(4) \
+  $(STA) -no_splash -exit scripts/metrics/flat_timing.tcl > $(METRICS)/flat_$(2)_$(3).log 2>&1 \
+  || { grep -v '^Warning' $(METRICS)/flat_$(2)_$(3).log | tail -5; exit 1; }
+
+# the sessions can run side by side under make -j 3
+.PHONY: metrics-timing-setup metrics-timing-hold metrics-timing-shift
+metrics-timing-setup:
+	@mkdir -p $(METRICS)
+	$(call flat_timing,SS,setup,func,METRICS_ARRIVALS=$(METRICS)/flat_arrivals.tsv)
+
+metrics-timing-hold:
+	@mkdir -p $(METRICS)
+	$(call flat_timing,FF,hold,func)
+
+metrics-timing-shift:
+	@mkdir -p $(METRICS)
+	$(call flat_timing,FF,hold,shift)
+
+FLAT_REPORTS := $(METRICS)/flat_setup_func.txt $(METRICS)/flat_hold_func.txt $(METRICS)/flat_hold_shift.txt
+metrics-timing: metrics-timing-setup metrics-timing-hold metrics-timing-shift
+	python3 scripts/metrics/flat_timing.py $(FLAT_REPORTS) --arrivals $(METRICS)/flat_arrivals.tsv
+	sed 's/^worst_slack_ps .*/worst_slack_ps -3.50/; s/^failing_endpoints .*/failing_endpoints 2/' \
+	  $(METRICS)/flat_hold_func.txt > $(METRICS)/flat_hold_fault.txt
+	$(call expect_fail,timing,python3 scripts/metrics/flat_timing.py $(METRICS)/flat_setup_func.txt $(METRICS)/flat_hold_fault.txt)
+
+# redone on every call: the final DEF's own rule would start the layout flow
+metrics-parasitics:
+	@mkdir -p $(METRICS)/parasitics
+ifeq ($(TILE_PARASITICS),layout)
+	METRICS_DEF=$(TILE_FINAL).def METRICS_OUTPUT=$(METRICS)/parasitics/tile.spef \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/metrics/extract.tcl > $(METRICS)/parasitics/tile.log 2>&1
+endif
+ifeq ($(TOP_PARASITICS),layout)
+	METRICS_DEF=$(TOP_FINAL).def METRICS_LEFS=$(TILE_LEF) METRICS_OUTPUT=$(METRICS)/parasitics/top.spef \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/metrics/extract.tcl > $(METRICS)/parasitics/top.log 2>&1
+endif
