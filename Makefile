@@ -13,7 +13,7 @@ SLOW_LIBS := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
              $(KIT_LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
              $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
-.PHONY: all synth place function early check check-floorplan pictures clean FORCE
+.PHONY: all synth place function early check check-floorplan pictures signoff clean FORCE
 all: place
 
 # a stamp whose date moves only when the content of its inputs does, so that a fresh
@@ -33,6 +33,9 @@ $(BUILD)/top/synth.inputs: FORCE
 include tools/synth.mk
 -include tools/layout.mk
 -include tools/route.mk
+-include tools/equiv.mk
+-include tools/sim.mk
+include mk/metrics.mk
 
 synth: $(BUILD)/tile/synth.v $(BUILD)/top/synth.v
 
@@ -43,7 +46,13 @@ function:
 	signoff run signoff/rmu_tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rmu_tile.function
 	signoff run signoff/rmu.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rmu.function
 
-check: function place early check-floorplan
+check: function route early check-floorplan equiv check-scan check-reset
+
+# whole sign-off of each level, the tile first, then the project's own checks
+signoff: route
+	signoff run signoff/rmu_tile.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/rmu.toml -j $(SIGNOFF_CORES)
+	$(MAKE) metrics check-scan check-reset
 
 # small copies of the layout pictures for runs/ and the README
 pictures: $(BUILD)/tile/place.png $(BUILD)/top/place.png
