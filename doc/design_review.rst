@@ -1,0 +1,73 @@
+Nisida-RMU design review
+========================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. R1 to R11 were found in the first plan and R12 to R15 in a second reading of the corrected one. Every case below held, and *Nisida-RMU plan* and *Nisida-RMU interface* carry the fix. The last column names the testbench run or the flow and sign-off run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1. The ``valid`` bits sat behind the entry's commit gate. With synchronous resets and no commit during ``rst_n``, they got no clock edge, so ``res_hit`` was unknown after power-up and old rules still matched after a core reset in mid-traffic.
+     - serious
+     - ``valid`` runs on the free clock with a load enable. No flip-flop that must be reset sits behind a gate that is shut in reset.
+     - four-state reset simulation, ``test=core_reset``
+   * - R2. Entry 3 is rewritten from [10, 20] with action 0x111 to [50, 60] with action 0x222. A header with key 15 compared just before the commit edge returned a hit on entry 3 with action 0x222, which neither table gives. A delete likewise returned a hit with the new action.
+     - serious
+     - Bounds and ``valid`` change at the commit edge and the action one edge later, from staging word 4.
+     - ``test=commits``
+   * - R3. S1 and seven delay registers on the exact-match path paired the tile results of header n with the exact-match result of header n-1.
+     - serious
+     - S1 and six delay registers.
+     - ``test=workload`` and every other bench run, whose scoreboard pairs each result with its own header
+   * - R4. Tile A at priority 1, tile B at 3 and the exact match at 4 all hit. Writing A to 5 between S7 and S8 made S7 choose A under the old mask and S8 the exact match under the new one, where the old answer is A and the new one B.
+     - minor
+     - S8 uses the beats mask delayed by one cycle.
+     - ``test=config``
+   * - R5. A chained OR crossbar along the west strip was 13 to 16 gates from the far container to S2, about 930 ps at RVT and 716 ps at LVT against 740.7 ps. A log-depth tree in the strip needed 1,536 to 2,048 wires across 1,541 vertical tracks.
+     - serious
+     - The header wires, 512 from each half, run to one crossbar block at the west end of the spine, about five levels deep.
+     - placed timing, slow corner (S1 to S2), and congestion map of the first placement
+   * - R6. The stage budget was stated as 600 ps, but scan clock-to-output of about 100 ps leaves about 530 ps. A single encode stage crossed the tile three times, about 847 ps.
+     - serious
+     - Budget corrected to 530 ps. The key transport stage was removed (S2 drives the tile pins), the encode was split into a group-of-eight stage and a final stage, and the ninth cycle is held in reserve.
+     - placed timing, slow corner
+   * - R7. With the registers about 530 ps after the ideal clock at the pin, an output register misses 370 ps of output delay and the inputs fail hold.
+     - serious if counted from the ideal clock
+     - No change to the tree. The specification's port delays count from the mean clock arrival at the unit's registers, which the neighbouring units match, and sign-off counts them the same way. The port registers are clocked at the mean.
+     - sign-off sdc and slack checks on port paths, skew report
+   * - R8. The APB domain's chain shifted on ``pclk``, so a tester that clocks only ``clk`` left it still and full scan failed.
+     - serious
+     - A ``scan_mode`` input and a clock multiplexer give the APB domain ``clk`` in test. Every chain shifts on ``clk``, and the ``shift`` constraints define ``clk`` only.
+     - scan shift simulation
+   * - R9. A read of tile 7 is accepted by the core, ``presetn`` pulses for one ``pclk`` cycle, and the next access starts on the still low acknowledge and then takes the first read's late acknowledge, ending OKAY with the wrong data.
+     - serious
+     - After ``presetn`` the APB side holds ``apb_pready`` low for 16 ``pclk`` cycles before it looks at the acknowledge. The core raises no acknowledge for a request that fell before its access finished.
+     - ``test=apb_reset``
+   * - R10. Writing only ``CTRL`` of entry 3 after staging bounds for entry 7 gives entry 3 the bounds of entry 7.
+     - minor
+     - No change to the logic. *Nisida-RMU interface* states that a commit writes every staged word, and the staging words can be read back.
+     - ``test=commits``
+   * - R11. ``core_ready`` sat behind the handshake, which ends every access with PSLVERR while it is low, so software could never read it as 0.
+     - minor
+     - ID and STATUS are served in the APB domain without the handshake.
+     - ``test=core_reset``
+   * - R12. ``rst_n`` pulses low for three ``clk`` cycles while a ``CTRL`` write is pending. The APB side still sees ``core_ready`` high and raises its request, the core sees the edge after its own reset and commits the staged rule, and the access then ends with PSLVERR. A live rule remains that software believes was not written.
+     - serious
+     - The core accepts a request only on a rising edge seen while ``core_ready`` is high, and ignores a request first seen earlier until it falls.
+     - ``test=core_reset``
+   * - R13. In scan capture ``scan_mode`` stays high and the APB registers take ``clk`` through the multiplexer on a branch not balanced to the core's. With that branch 150 ps late, the first synchronizer stage of ``core_ready`` captures the new value. ``func`` treats these paths as asynchronous and ``shift`` held ``scan_en`` high, so neither mode checked their hold.
+     - serious
+     - ``scan_en`` is left free in the ``shift`` constraints, and the paths between the APB and core registers are timed as synchronous on ``clk`` for setup and hold, with hold repaired in that mode.
+     - sign-off slack in shift mode
+   * - R14. A header sent in the cycle after ``rst_n`` rises met S1 still in reset for about three cycles and gave no result, with no signal at the header port to show it. The number lost varied by one between resets.
+     - serious
+     - A registered ``hdr_ready`` output rises in the first cycle in which a header can be accepted. A header is accepted, and gives a result, only while it is high.
+     - ``test=core_reset``
+   * - R15. The tile's supply pins are whole M6 straps that the top feeds only where its M7 straps cross. A tile run fed along all of M6 counts none of the drop between crossings, and with 60 uA/um in a 1.5 ohm/um strap and crossings 17 um apart that is 3.3 mV, the whole 0.5% share at 0.63 V. Both levels could pass while the unit drops about 2.9% against 2.4%.
+     - serious
+     - The tile's IR run feeds each M6 strap only at the points where the top's M7 straps will cross it, and the 0.5% limit is kept.
+     - tile IR run
