@@ -48,8 +48,11 @@ TILE_VIEW_ROLES ?= slow typical fast
 TILE_VIEWS := $(foreach role,$(TILE_VIEW_ROLES),$(TILE_BUILD)/rmu_tile_$(role).lib)
 view_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
-$(TILE_BUILD)/rmu_tile_%.lib: flow/tile/views.tcl flow/common/timing.tcl $(TILE_BUILD)/place.odb
-	$(call layout_run,flow/tile/views.tcl,$(TILE_ENV) FLOW_CORNER=$(call view_corner,$*),_$*)
+# The views come from the finished tile (tools/route.mk), so the top sees the
+# routed clock tree; TILE_VIEW_STAGE=place gives early views for floorplanning.
+TILE_VIEW_STAGE ?= final
+$(TILE_BUILD)/rmu_tile_%.lib: flow/tile/views.tcl flow/common/timing.tcl $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb
+	$(call layout_run,flow/tile/views.tcl,$(TILE_ENV) VIEW_STAGE=$(TILE_VIEW_STAGE) FLOW_CORNER=$(call view_corner,$*),_$*)
 
 $(TILE_BUILD)/rmu_tile.lef: $(TILE_BUILD)/rmu_tile_slow.lib
 
