@@ -13,7 +13,7 @@ SLOW_LIBS := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
              $(KIT_LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
              $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
-.PHONY: all synth place function early check check-floorplan pictures signoff clean FORCE
+.PHONY: all synth place function function-tile function-top early check check-floorplan pictures signoff clean FORCE
 all: place
 
 # a stamp whose date moves only when the content of its inputs does, so that a fresh
@@ -40,13 +40,17 @@ include mk/metrics.mk
 synth: $(BUILD)/tile/synth.v $(BUILD)/top/synth.v
 
 # sign-off's checks of the RTL and its testbench, for each level
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants
-function:
+function: function-tile function-top
+function-tile:
 	signoff run signoff/rmu_tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rmu_tile.function
+function-top:
 	signoff run signoff/rmu.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rmu.function
 
-check: function route early check-floorplan equiv check-scan check-reset
+# the function checks and the flow side by side, then what reads the routed levels
+check: function route
+	$(MAKE) early check-floorplan equiv check-scan check-reset
 
 # whole sign-off of each level, the tile first, then the project's own checks
 signoff: route
@@ -55,9 +59,11 @@ signoff: route
 	$(MAKE) metrics check-scan check-reset
 
 # small copies of the layout pictures for runs/ and the README
-pictures: $(BUILD)/tile/place.png $(BUILD)/top/place.png
+pictures: $(BUILD)/tile/place.png $(BUILD)/top/place.png $(BUILD)/tile/final.png $(BUILD)/top/final.png
 	convert $(BUILD)/tile/place.png -resize 200x -colors 64 runs/rmu_tile_place.png
 	convert $(BUILD)/top/place.png -resize 360x -colors 64 runs/rmu_place.png
+	convert $(BUILD)/tile/final.png -resize 200x -colors 64 runs/rmu_tile_final.png
+	convert $(BUILD)/top/final.png -resize 360x -colors 64 runs/rmu_final.png
 
 # the placed levels against the floorplan targets, and the check against planted faults
 check-floorplan: $(BUILD)/tile/place.odb $(BUILD)/top/place.odb

@@ -143,6 +143,26 @@ south  ``apb_*``                                                  85     west en
 
 No port sits on the north edge.
 
+Outline at RTL freeze
+---------------------
+
+The RTL was frozen at commit 314d669, and the outline below is the one that the starting utilization gives for its netlist. From then on an RTL change needs a reason from a report, a review or a failing test.
+
+=========================  ==========================================
+Item                       Figure
+=========================  ==========================================
+tile core                  47.736 um x 95.580 um (4,562.6 um2)
+tile outline               49.896 um x 97.740 um (4,876.8 um2)
+channels between columns   10.584 um (three)
+tile column pitch          60.480 um (seven M7 strap pitches)
+west strip                 36.720 um
+spine                      68.580 um (y = 101.79 to 170.37 um)
+east margin                4.104 um
+north and south margins    4.050 um each
+die side                   272.160 um
+die area                   74,071 um2
+=========================  ==========================================
+
 Clocks
 ------
 

@@ -1,10 +1,13 @@
 include = "signoff/rmu.limits.toml"
 design = "design.json"
 
+[vars]
+top_build = "build/top"
+
 [files]
-synth = "build/top/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+synth = "$top_build/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -75,3 +78,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the layout flow after synthesis"
+
+# each rail fed at its own bumps only: the points under each 50 um bump on the M9 straps,
+# written by the top's grid stage (flow/top/grid.tcl) into build/top/power_sources.toml
+[power]
+sources.VDD = [["M9", 33.580, 36.080], ["M9", 43.580, 36.080], ["M9", 33.580, 136.080], ["M9", 43.580, 136.080], ["M9", 33.580, 236.080], ["M9", 43.580, 236.080], ["M9", 83.580, 86.080], ["M9", 93.580, 86.080], ["M9", 83.580, 186.080], ["M9", 93.580, 186.080], ["M9", 133.580, 36.080], ["M9", 143.580, 36.080], ["M9", 133.580, 136.080], ["M9", 143.580, 136.080], ["M9", 133.580, 236.080], ["M9", 143.580, 236.080], ["M9", 183.580, 86.080], ["M9", 193.580, 86.080], ["M9", 183.580, 186.080], ["M9", 193.580, 186.080], ["M9", 233.580, 36.080], ["M9", 243.580, 36.080], ["M9", 233.580, 136.080], ["M9", 243.580, 136.080], ["M9", 233.580, 236.080], ["M9", 243.580, 236.080]]
+sources.VSS = [["M9", 38.580, 86.080], ["M9", 28.580, 86.080], ["M9", 38.580, 186.080], ["M9", 28.580, 186.080], ["M9", 88.580, 36.080], ["M9", 78.580, 36.080], ["M9", 88.580, 136.080], ["M9", 78.580, 136.080], ["M9", 88.580, 236.080], ["M9", 78.580, 236.080], ["M9", 138.580, 86.080], ["M9", 128.580, 86.080], ["M9", 138.580, 186.080], ["M9", 128.580, 186.080], ["M9", 188.580, 36.080], ["M9", 178.580, 36.080], ["M9", 188.580, 136.080], ["M9", 178.580, 136.080], ["M9", 188.580, 236.080], ["M9", 178.580, 236.080], ["M9", 238.580, 86.080], ["M9", 228.580, 86.080], ["M9", 238.580, 186.080], ["M9", 228.580, 186.080]]
