@@ -804,6 +804,10 @@ module rmu_tb;
         apb_errors_seen++;
     end
 
+    // prdata is given only at the end of a read
+    if (a.write && rdata !== '0)
+      fail($sformatf("write of %h ended with prdata %h", a.addr, rdata));
+
     a.err = err;
     a.rdata = rdata;
     apb_current = null;
@@ -1039,7 +1043,7 @@ module rmu_tb;
   endfunction
 
   // the same range on both keys, so that one container can hit both
-  function automatic bounds_t shared_bounds(int style);
+  function automatic bounds_t paired_bounds(int style);
     bounds_t b = random_bounds(style);
     b[2] = b[0];
     b[3] = b[1];
@@ -1267,6 +1271,43 @@ module rmu_tb;
 
   realtime window_start, window_end;
 
+  // key A ranges slide along by one step per entry and overlap their neighbours, so that every
+  // entry index wins for some keys; each entry also rewrites one key B bound
+  task automatic fill_windows();
+    logic [31:0] step, base, value;
+    rmu_state st;
+    int w;
+    for (int t = 0; t < TILES; t++) begin
+      step = $urandom_range(32'h1000, 32'h0100_0000);
+      base = $urandom >> 1;
+      commit_entry(t, 0, {base, base + 2 * step - 1, $urandom >> 1, 32'h8000_0000 | $urandom},
+                   1'b1, 20'($urandom));
+      for (int e = 1; e < entries; e++) begin
+        write_reg(entry_addr(t, e, 0), base + e * step);
+        write_reg(entry_addr(t, e, 1), base + (e + 2) * step - 1);
+        st = current();
+        w = 2 + e % 2;
+        value = w == 2 ? $urandom_range(0, st.stage[t][3]) : st.stage[t][2] + rand_span(~st.stage[t][2]);
+        write_reg(entry_addr(t, e, w), value);
+        write_reg(entry_addr(t, e, 4), ctrl_word(1'b1, 20'($urandom)));
+      end
+    end
+  endtask
+
+  // one word of every entry, and every word of one entry from each group of eight
+  task automatic read_every_group();
+    int e;
+    for (int t = 0; t < TILES; t++) begin
+      for (e = 0; e < entries; e++)
+        touch(entry_addr(t, e, (e + t) % 5));
+      for (int first = 0; first < entries; first += 8) begin
+        e = first + $urandom_range(0, (entries - first < 8 ? entries - first : 8) - 1);
+        for (int w = 0; w < 5; w++)
+          touch(entry_addr(t, e, w));
+      end
+    end
+  endtask
+
   // peak workload: every entry valid, a header every cycle, APB busy throughout
   task automatic test_workload();
     gen_valid_pct = 0;
@@ -1284,12 +1325,9 @@ module rmu_tb;
     random_selects();
     random_priorities();
     write_reg(DEFAULT_ADDR, $urandom);
-    for (int t = 0; t < TILES; t++)
-      for (int e = 0; e < entries; e++)
-        if (e == 0)
-          commit_entry(t, e, random_bounds(0), 1'b1, 20'($urandom));
-        else
-          commit_varied(t, e, 1, 1'b1);
+    fill_windows();
+    read_every_group();
+    gen_edge_pct = 30;
 
     fork
       begin
@@ -1318,7 +1356,7 @@ module rmu_tb;
     for (int t = 0; t < TILES; t++) begin
       st = current();
       if (!staging_known(t)) begin
-        commit_entry(t, 0, shared_bounds($urandom_range(0, 1)), 1'b1, 20'($urandom));
+        commit_entry(t, 0, paired_bounds($urandom_range(0, 1)), 1'b1, 20'($urandom));
       end else begin
         write_reg(entry_addr(t, 1, 2), st.stage[t][0]);
         write_reg(entry_addr(t, 2, 3), st.stage[t][1]);
@@ -1390,9 +1428,9 @@ module rmu_tb;
     random_priorities();
     write_reg(DEFAULT_ADDR, $urandom);
     for (int t = 0; t < TILES; t++) begin
-      commit_entry(t, 0, shared_bounds(0), 1'b1, 20'($urandom));
+      commit_entry(t, 0, paired_bounds(0), 1'b1, 20'($urandom));
       commit_varied(t, 1, 1, 1'b1);
-      commit_entry(t, 2, shared_bounds(1), 1'b1, 20'($urandom));
+      commit_entry(t, 2, paired_bounds(1), 1'b1, 20'($urandom));
       commit_varied(t, 3, 2, 1'b1);
     end
 
@@ -1549,9 +1587,9 @@ module rmu_tb;
     random_priorities();
     write_reg(DEFAULT_ADDR, $urandom);
     for (int t = 0; t < TILES; t++) begin
-      commit_entry(t, 0, shared_bounds(0), 1'b1, 20'($urandom));
+      commit_entry(t, 0, paired_bounds(0), 1'b1, 20'($urandom));
       commit_varied(t, 1, 1, 1'b1);
-      commit_entry(t, 2, shared_bounds(1), 1'b1, 20'($urandom));
+      commit_entry(t, 2, paired_bounds(1), 1'b1, 20'($urandom));
     end
     for (int i = 0; i < 4; i++) begin
       repeat (12)
@@ -1876,24 +1914,26 @@ module rmu_tb;
     read_back_all();
   endtask
 
+  // random accesses of every kind over a full table, and each reset once
   task automatic test_mixed();
     gen_valid_pct = 90;
     gen_bias_pct = 60;
     gen_em_pct = 30;
     gen_fill_pct = 30;
+    gen_edge_pct = 30;
     random_selects();
     random_priorities();
     write_reg(DEFAULT_ADDR, $urandom);
-    populate(4, 1);
-    for (int i = 0; i < 150; i++) begin
+    fill_windows();
+    for (int i = 0; i < 120; i++) begin
       random_operation(0);
-      if (i == 40 || i == 110) begin
+      if (i == 70)
+        apb_reset_case($urandom_range(0, 60));
+      if (i == 90) begin
         pulse_core_reset($urandom_range(3, 120));
         wait_core_ready();
         recover_tables();
       end
-      if (i == 75)
-        apb_reset_case($urandom_range(0, 40));
     end
   endtask
 
@@ -1922,8 +1962,8 @@ module rmu_tb;
         clk_period_ns = 0.7407;
     end
     void'($urandom(seed));
-    if (test_name == "workload")
-      time_limit = 90000.0;
+    if (test_name == "workload" || test_name == "mixed")
+      time_limit = 150000.0;
     clk_half = real'($rtoi(clk_period_ns * 500.0 + 0.5)) / 1000.0;
     clk_cycle = 2.0 * clk_half;
     $display("test %s seed %0d clk %0.3f ns pclk %0.3f ns", test_name, seed, clk_cycle, pclk_cycle);
