@@ -23,8 +23,8 @@ define expect_fail
 	  else echo "metrics fault $(1): caught ($$(grep -m1 '^FAIL' $(METRICS)/fault_$(1).log))"; fi
 endef
 
-.PHONY: metrics metrics-utilization metrics-channels metrics-clock metrics-slvt metrics-timing metrics-parasitics
-metrics: metrics-utilization metrics-channels metrics-clock metrics-slvt metrics-timing
+.PHONY: metrics metrics-utilization metrics-channels metrics-clock metrics-slvt metrics-timing metrics-parasitics metrics-ir
+metrics: metrics-utilization metrics-channels metrics-clock metrics-slvt metrics-timing metrics-ir
 
 metrics-utilization:
 	@mkdir -p $(METRICS)
@@ -104,3 +104,12 @@ ifeq ($(TOP_PARASITICS),layout)
 	METRICS_DEF=$(TOP_FINAL).def METRICS_LEFS=$(TILE_LEF) METRICS_OUTPUT=$(METRICS)/parasitics/top.spef \
 	  $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/metrics/extract.tcl > $(METRICS)/parasitics/top.log 2>&1
 endif
+
+# per-rail drop of both levels at 1.25 times the workload's power, from each level's
+# sign-off report; the tile's comes from its run fed at the top's M7 crossings
+TILE_IR_REPORT ?= $(BUILD)/signoff/rmu_tile/report.json
+TOP_IR_REPORT ?= $(BUILD)/signoff/rmu/report.json
+metrics-ir:
+	@mkdir -p $(METRICS)
+	python3 scripts/metrics/ir_total.py $(TILE_IR_REPORT) $(TOP_IR_REPORT)
+	$(call expect_fail,ir,python3 scripts/metrics/ir_total.py $(TILE_IR_REPORT) $(TOP_IR_REPORT) 0.1)

@@ -69,9 +69,21 @@ from = ["u_apb.request", "u_config.ack", "u_config.ready_count*"]
 reason = "four-phase request and acknowledge, and core_ready into the APB domain"
 
 [[crossing]]
+scheme = "other"
+from = ["u_apb.request_wdata"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "the APB segment's last flop drives scan_out[0], which carries shift data only and is not read in functional mode"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_addr", "u_apb.request_wdata", "u_apb.request_write", "u_config.response_rdata", "u_config.response_error"]
 reason = "held stable while the synchronized request or acknowledge that qualifies them is high"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "one lock-up latch where each scan chain passes from a tile to the top's own segment, open on the low phase of clk"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
