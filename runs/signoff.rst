@@ -1,0 +1,71 @@
+Sign-off runs
+=============
+
+Tile, run signoff-tile-1
+------------------------
+
+``signoff run signoff/rmu_tile.toml -j 4 --record`` on the tile's routed layout of commit 8d98a26 (RTL of 314d669, testbench of 53ebb6e), 47 minutes. Verdict: **SIGNOFF PASS** (26 checks passed; frozen, macros, antenna, rebuilt, levels, goals, faults and record not applicable). runs/signoff.csv holds the figures it recorded.
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+setup slack, func SS              +37.6 ps
+hold slack, func FF               +8.0 ps (func SS +29.6, shift FF +8.0)
+clock latency, skew               219.4 ps mean at SS, 23.7 ps skew
+port skew, clock slew at TT       15.3 ps, 26.3 ps
+cells, area, utilization          18,563 placed, 3,764.1 um2, 83.1% of the core
+power (TT, peak workload)         5.13 mW (leakage 0.010 mW)
+static drop VDD / VSS             0.219% / 0.230% (limit 0.5%), fed at the M6 pins
+router violations, opens, shorts  0, 0, 0
+DRC                               0 violations (28,835 markers in rules that a stock block also breaks)
+mutants                           30 of 30 and 20 of 20 control mutants caught
+coverage                          100% of lines (86) and branches (15) of the tile's RTL
+================================  ==========================================
+
+Excerpt of the verdict::
+
+   PASS  slack        30 of 30 items passed, 577 s
+   PASS  mutants      2 of 2 items passed, 2816 s
+   PASS  drc          3 of 3 items passed, 2688 s
+   SIGNOFF PASS rmu_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+That run fed the IR analysis at the tile's whole M6 pins, because it started before the configuration named the feed points where the top's M7 straps cross the M6 straps. The drop with those feed points is run separately below.
+
+Tile, run signoff-tile-ir
+-------------------------
+
+``signoff run signoff/rmu_tile.toml --only power,ir`` on the same layout with the configuration of fe961a5, which feeds each rail only where the top's M7 straps cross the tile's M6 straps (115 VDD and 110 VSS points, written by scripts/tile_feed_points.py). The drop along M6 between crossings now counts in the tile's share.
+
+=============  ===================  ===================
+Rail           Fed at the M6 pins   Fed at M7 crossings
+=============  ===================  ===================
+VDD            0.219%               0.235%
+VSS            0.230%               0.240%
+=============  ===================  ===================
+
+Both are within the tile's 0.5%. Power on the peak workload was 5.18 mW at TT.
+
+Top, run signoff-top-1
+----------------------
+
+``signoff run signoff/rmu.toml -j 4 -D top_build=build/top2 --out build/signoff/rmu.final`` on the top rebuilt after the APB fix (RTL of 314d669, flow and configuration of fe961a5), with the routed tile of signoff-tile-1 as its macro. The testbench was being strengthened while the run went on, so its function checks ran on versions of tb/rmu_tb.sv between 53ebb6e and 21bfb2c. The run was still in its DRC and mutant checks when this record was written; the checks that had finished:
+
+==============  ======  =========================================================================
+Check           Result  Figures and reason
+==============  ======  =========================================================================
+slack           PASS    setup +48.5 ps (func SS), hold +5.4 ps (FF, both modes), 36 items
+clocks          PASS    13 items (tree, port skew, clock slew at TT)
+electrical      PASS    13 items
+bench, gatesim  PASS    nine runs on the RTL; on the synthesized and final netlists from four starts
+coverage        PASS    3 items
+equiv, rtl      PASS    final netlist against synthesis and against the RTL
+lvs, routing    PASS    no open, short or router violation
+power           PASS    activity of the peak workload
+structure       FAIL    the 16 lock-up latches were not listed as allowed
+crossings       FAIL    scan_out[0] is driven by the APB segment's last flop in functional mode
+ir              FAIL    VDD 2.39% against the top's 1.9% share; VSS 1.65%
+==============  ======  =========================================================================
+
+The structure and crossings failures were configuration omissions: with the lock-up latches under ``[[allow]]`` and the scan output's path named as a crossing of scheme other (signoff/rmu.toml, commit 678a592), ``--only structure,crossings`` on the same layout passes (run signoff-top-fix: structure 7 of 7, crossings 8 of 8). The VDD drop is a real miss of the top's grid: its worst point is a clock buffer at the spine's west end (38.61, 166.59 um), where the crossbar and the S1 registers are densest and the nearest VDD bumps lie 30 um or more away. The project's sum over both levels at 1.25 times the workload's power (scripts/metrics/ir_total.py) gives 3.28% on VDD and 2.36% on VSS against 3%.
+
+Project's own checks on the same layouts (run metrics-1, ``make metrics`` with the top's parasitics extracted from its final DEF): flat setup +26.0 ps at SS and hold +7.3 ps at FF in both modes over 174,091 instances; clk pin to any flip-flop 322.0 to 381.0 ps, unit skew 58.9 ps; tile insertion 187.0 to 210.7 ps, skew 23.7 ps; SLVT 2.7% tile, 1.4% top, 2.5% unit; tile starting utilization 67.9%. Both final netlists are proved equal to their RTL by the equivalence targets, and the scan shift and reset simulations pass on them.
