@@ -13,7 +13,7 @@ SLOW_LIBS := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
              $(KIT_LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
              $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
-.PHONY: all synth place function function-tile function-top early check check-floorplan pictures signoff clean FORCE
+.PHONY: all synth place function function-tile function-top early check check-floorplan check-routed pictures signoff clean FORCE
 all: place
 
 # a stamp whose date moves only when the content of its inputs does, so that a fresh
@@ -50,7 +50,7 @@ function-top:
 
 # the function checks and the flow side by side, then what reads the routed levels
 check: function route
-	$(MAKE) early check-floorplan equiv check-scan check-reset
+	$(MAKE) check-routed early check-floorplan equiv check-scan check-reset
 
 # whole sign-off of each level, the tile first, then the project's own checks
 signoff: route
@@ -72,6 +72,12 @@ check-floorplan: $(BUILD)/tile/place.odb $(BUILD)/top/place.odb
 	CHECK_LEVEL=top CHECK_DEF=$(BUILD)/top/place.def CHECK_LEFS=$(BUILD)/tile/rmu_tile.lef CHECK_TOP_LAYER=M7 \
 	  $(OPENROAD) -python -exit scripts/check_floorplan.py
 	sh tests/floorplan_faults.sh $(BUILD)/tile/place.def $(BUILD)/tile/cells.txt
+
+# router violations, open wiring and negative slack of each routed level, unless pending
+check-routed: $(BUILD)/tile/final.odb $(BUILD)/top/final.odb
+	python3 scripts/check_routed.py $(BUILD)/tile/reports rmu_tile
+	python3 scripts/check_routed.py $(BUILD)/top/reports rmu
+	sh tests/routed_faults.sh $(BUILD)/tile/reports
 
 early: $(BUILD)/tile/place.odb $(BUILD)/top/place.odb
 	signoff run signoff/rmu_tile.toml --early $(BUILD)/tile/place.def --out $(BUILD)/signoff/rmu_tile.early
