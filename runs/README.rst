@@ -11,7 +11,7 @@ route-1 tile         8d98a26    routed        +24.8     0       +9.1        0   
 route-1 top          fe961a5    routed        +45.5     0       +11.8       0          0 (router)  42,571
 signoff-tile-1       8d98a26    sign-off      +37.6     0       +8.0        0          0 (deck)    3,764.1, PASS
 signoff-tile-ir      fe961a5    power, IR     n/a       n/a     n/a         n/a        n/a         IR 0.24%
-signoff-top-1        fe961a5    sign-off      +48.5     0       +5.4        0          see record  see record
+signoff-top-1        fe961a5    sign-off      +48.5     0       +5.4        0          0 (deck)    3,453.1 own, FAIL
 signoff-top-fix      678a592    structure,    n/a       n/a     n/a         n/a        n/a         pass
                                 crossings
 metrics-1            fe961a5    own checks    +26.0     0       +7.3        n/a        n/a         flat, both levels

@@ -48,7 +48,7 @@ Both are within the tile's 0.5%. Power on the peak workload was 5.18 mW at TT.
 Top, run signoff-top-1
 ----------------------
 
-``signoff run signoff/rmu.toml -j 4 -D top_build=build/top2 --out build/signoff/rmu.final`` on the top rebuilt after the APB fix (RTL of 314d669, flow and configuration of fe961a5), with the routed tile of signoff-tile-1 as its macro. The testbench was being strengthened while the run went on, so its function checks ran on versions of tb/rmu_tb.sv between 53ebb6e and 21bfb2c. The run was still in its DRC and mutant checks when this record was written; the checks that had finished:
+``signoff run signoff/rmu.toml -j 4 -D top_build=build/top2 --out build/signoff/rmu.final`` on the top rebuilt after the APB fix (RTL of 314d669, flow and configuration of fe961a5), with the routed tile of signoff-tile-1 as its macro, 84 minutes. The testbench was being strengthened while the run went on, so its function checks ran on versions of tb/rmu_tb.sv between 53ebb6e and 21bfb2c. Verdict: **SIGNOFF FAIL** (26 passed; failed: structure, crossings, ir, record; not applicable: frozen, antenna, rebuilt, faults).
 
 ==============  ======  =========================================================================
 Check           Result  Figures and reason
@@ -58,13 +58,29 @@ clocks          PASS    13 items (tree, port skew, clock slew at TT)
 electrical      PASS    13 items
 bench, gatesim  PASS    nine runs on the RTL; on the synthesized and final netlists from four starts
 coverage        PASS    3 items
+mutants         PASS    27 of 30 and 19 of 20 control mutants caught
 equiv, rtl      PASS    final netlist against synthesis and against the RTL
-lvs, routing    PASS    no open, short or router violation
-power           PASS    activity of the peak workload
+lvs, routing    PASS    no open, short or router violation; 434,410 um of signal wire
+drc             PASS    157 of 784 windows; 149,198 markers in 12 rules that stock blocks also break
+levels, goals   PASS    the tile's whole run passed; 1.0 lookup a cycle, 1.35 lookups a ns, latency 8
+power           PASS    63.7 mW for the unit on the peak workload at TT
 structure       FAIL    the 16 lock-up latches were not listed as allowed
 crossings       FAIL    scan_out[0] is driven by the APB segment's last flop in functional mode
 ir              FAIL    VDD 2.39% against the top's 1.9% share; VSS 1.65%
+record          ERROR   runs/signoff.csv has no row for rmu (the run was made without --record)
 ==============  ======  =========================================================================
+
+Excerpt of the verdict::
+
+   FAIL  ir           1 of 2 items passed, 2601 s
+           fail drop/VDD: 2.3893 % (at most 1.9), 16.7 mV at clkbuf_7_4__f_clk (38.61, 166.59)
+   PASS  mutants      2 of 2 items passed, 4715 s
+   PASS  drc          3 of 3 items passed, 5052 s
+   SIGNOFF FAIL rmu (not signed off): 26 passed; failed: structure, crossings, ir, record; not applicable: frozen, antenna, rebuilt, faults
+
+The mutants that survived are two stuck bits of single HI_B registers (u_tile1 entry 19 bit 10, u_tile7 entry 35 bit 22) whose value the drawn run never needs, an inverted constant bit in the APB read-data multiplexer's arm for an access that the bench never reaches, and the core's request edge detector held high, which the four-phase handshake leaves harmless in every run.
+
+Among this run's DRC markers are GCUT.AUX.1, M2.A.1, M3.A.1 and the W.5 rules of M4, M5 and M7 in the top's own rows, which were first taken for faults of the top; sign-off counts all of its markers among the 12 rules that stock blocks also break and judges none of them.
 
 The structure and crossings failures were configuration omissions: with the lock-up latches under ``[[allow]]`` and the scan output's path named as a crossing of scheme other (signoff/rmu.toml, commit 678a592), ``--only structure,crossings`` on the same layout passes (run signoff-top-fix: structure 7 of 7, crossings 8 of 8). The VDD drop is a real miss of the top's grid: its worst point is a clock buffer at the spine's west end (38.61, 166.59 um), where the crossbar and the S1 registers are densest and the nearest VDD bumps lie 30 um or more away. The project's sum over both levels at 1.25 times the workload's power (scripts/metrics/ir_total.py) gives 3.28% on VDD and 2.36% on VSS against 3%.
 
