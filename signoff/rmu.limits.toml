@@ -32,9 +32,14 @@ period_ns = 4.0
 uncertainty_ns = [0.008, 0.022]
 
 [[timing.port]]
-name = ["hdr_*"]
+name = ["hdr_valid", "hdr_data*"]
 modes = ["func"]
 input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["hdr_ready"]           # ready to the upstream parser, registered like the result
+modes = ["func"]
+output_ns = [0.0, 0.370]
 
 [[timing.port]]
 name = ["em_*"]
@@ -75,3 +80,7 @@ max = 9
 figure = "lookups_per_ns"
 value = "bench_lookups_per_cycle / period_ns"
 min = 1.35
+
+[[goal]]
+figure = "die_area_um2"        # the square die at RTL freeze: 272.16 um a side, from the tile outline at 68%
+max = 74072

@@ -42,11 +42,6 @@ modes = ["shift"]
 output_ns = [0.0, 0.370]
 
 [[timing.port]]
-name = ["hdr_ready"]
-modes = ["func"]
-output_ns = [0.0, 0.370]
-
-[[timing.port]]
 name = ["apb_*"]
 modes = ["shift"]
 input_ns = [0.0, 1.6]

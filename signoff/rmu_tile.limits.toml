@@ -21,3 +21,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+[[goal]]
+figure = "die_area_um2"        # the outline at RTL freeze: 49.896 um x 97.740 um at 68% starting utilization
+max = 4877
