@@ -23,8 +23,8 @@ define expect_fail
 	  else echo "metrics fault $(1): caught ($$(grep -m1 '^FAIL' $(METRICS)/fault_$(1).log))"; fi
 endef
 
-.PHONY: metrics metrics-utilization metrics-channels metrics-clock metrics-slvt metrics-timing metrics-parasitics metrics-ir
-metrics: metrics-utilization metrics-channels metrics-clock metrics-slvt metrics-timing metrics-ir
+.PHONY: metrics metrics-utilization metrics-channels metrics-clock metrics-slvt metrics-timing metrics-parasitics metrics-ir metrics-drop-maps
+metrics: metrics-utilization metrics-channels metrics-clock metrics-slvt metrics-timing metrics-ir metrics-drop-maps
 
 metrics-utilization:
 	@mkdir -p $(METRICS)
@@ -113,3 +113,15 @@ metrics-ir:
 	@mkdir -p $(METRICS)
 	python3 scripts/metrics/ir_total.py $(TILE_IR_REPORT) $(TOP_IR_REPORT)
 	$(call expect_fail,ir,python3 scripts/metrics/ir_total.py $(TILE_IR_REPORT) $(TOP_IR_REPORT) 0.1)
+
+# drop maps of each level and rail from the same sign-off runs, on one colour scale
+# a level (full red at the top's share of 13.3 mV, and the tile's of 3.5 mV)
+drop_map = python3 scripts/metrics/drop_map.py $(dir $(1))ir/$(2).voltage.csv --supply 0.7 \
+  $(if $(filter VSS,$(2)),--ground) --def $(3) --scale $(4) --bin $(5) --output $(METRICS)/drop_$(6)_$(2).png
+.PHONY: metrics-drop-maps
+metrics-drop-maps:
+	@mkdir -p $(METRICS)
+	$(call drop_map,$(TILE_IR_REPORT),VDD,$(TILE_FINAL).def,3.5,1.0,tile)
+	$(call drop_map,$(TILE_IR_REPORT),VSS,$(TILE_FINAL).def,3.5,1.0,tile)
+	$(call drop_map,$(TOP_IR_REPORT),VDD,$(TOP_FINAL).def,13.3,2.0,top)
+	$(call drop_map,$(TOP_IR_REPORT),VSS,$(TOP_FINAL).def,13.3,2.0,top)
