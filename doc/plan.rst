@@ -187,31 +187,63 @@ Clock gates are integrated clock-gating cells with their test enable tied to ``s
 Power grid
 ----------
 
-Supply comes from a bump array on a 50 um pitch, centred on the die, with VDD and VSS alternating in both directions. On the 272.16 um die this gives five rows and five columns at 36.08, 86.08, 136.08, 186.08 and 236.08 um, 13 VDD and 12 VSS bumps.
+Supply comes from a bump array on a 50 um pitch, centred on the die, with VDD and VSS alternating in both directions. On the 272.16 um die this gives five rows and five columns at 36.08, 86.08, 136.08, 186.08 and 236.08 um, 13 VDD and 12 VSS bumps, each with a 16 um pad. The top's grid stage writes the bump map (net, centre and pad size of each bump) to ``bumps.csv`` in the top's build folder.
 
-=====  ===============  ==========================================================
-Level  Layers           Use
-=====  ===============  ==========================================================
-top    M9, M8           power only, straps under the bump columns and rows
-top    M7               VDD and VSS straps at pitch p = 8.64 um, and the top's signals
-top    M1, M2, M5, M6   rails and straps in the strip and the spine
-tile   M1, M2           rails
-tile   M5, M6           straps, the M6 straps are the tile's supply pins
-=====  ===============  ==========================================================
+The top's grid is a mesh from the bumps down to the cell rails. M8 and M9 carry power alone, under every bump row and column. M7 is shared with the top's signals and crosses the tiles, where its straps land on the tile's M6 straps. The strip and the spine have their own M5 and M6 straps and M1 and M2 rails.
 
-The tile's M6 straps run across the full tile width and are symmetric about the tile's horizontal centre line, so MX keeps VDD on VDD. Because the column pitch is a whole multiple of p and MX does not move a strap along x, the M7 straps cross every tile's M6 straps at the same offsets from its west edge.
+=====  =====  ==========  ======  =================  ====================================  ==================
+Layer  Dir.   Nets        Width   Pitch of a net     First VDD strap                       Extent
+=====  =====  ==========  ======  =================  ====================================  ==================
+M9     V      VDD, VSS    1.480   5.00, nets 2.50    1.25 um west of each bump column      whole core
+M8     H      VDD, VSS    1.480   5.00, nets 2.50    1.25 um south of each bump row        whole core
+M7     V      VSS, VDD    0.544   8.64, nets 2.16    1.08 um east of each tile's middle    whole core
+M6     H      VDD, VSS    0.288   4.32, nets 2.16    1.08 um from the core's edge          strip and spine
+M5     V      VDD, VSS    0.120   4.32, nets 2.16    1.08 um from the core's edge          strip and spine
+M2     H      VDD, VSS    0.018   cell rows          on the M1 rails                       strip and spine
+M1     H      VDD, VSS    0.018   cell rows          cell rails                            strip and spine
+=====  =====  ==========  ======  =================  ====================================  ==================
+
+Widths and pitches are in um. The tile's own grid is the same in all eight placements:
+
+=====  =====  ==========  ======  =================  ====================================
+Layer  Dir.   Nets        Width   Pitch of a net     First VDD strap
+=====  =====  ==========  ======  =================  ====================================
+M6     H      VDD, VSS    0.288   4.32, nets 2.16    on the tile's horizontal centre line
+M5     V      VSS, VDD    0.120   4.32, nets 2.16    1.08 um east of the tile's middle
+M2     H      VDD, VSS    0.018   cell rows          on the M1 rails
+M1     H      VDD, VSS    0.018   cell rows          cell rails
+=====  =====  ==========  ======  =================  ====================================
+
+The tile's M6 straps are its supply pins. They run across the full tile width and are symmetric about the tile's horizontal centre line, so MX keeps VDD on VDD. Because the column pitch is a whole multiple of p = 8.64 um and MX does not move a strap along x, the top's M7 straps cross every tile's M6 straps at the same offsets from its west edge: VDD at 8.748, 17.388, 26.028, 34.668 and 43.308 um and VSS 2.16 um west of each. The tile's VSS and VDD M5 straps lie under each M7 pair. Each crossing of an M7 strap with a tile's M6 strap of its net gets a via array.
+
+Via arrays are placed wherever two straps of one net cross:
+
+==========  ====================  ========================================================
+Layers      Cut pitch (um)        Reason
+==========  ====================  ========================================================
+M1 to M2    one cut a rail        rails stacked
+M2 to M5    one cut a level       stacked at each rail and M5 strap crossing
+M5 to M6    as drawn by the grid  full crossing
+M6 to M7    0.078                 the kit's V6 spacing of 45 nm, also at the tile pins
+M7 to M8    as drawn by the grid  full crossing
+M8 to M9    0.114                 the kit's V8 spacing of 57 nm
+==========  ====================  ========================================================
+
+M8 and M9 are as wide as the kit's wide-metal rule allows at this pitch. A strap 1 um wide or more needs 1 um of space to a parallel strap, and no M8 or M9 shape may be wider than 2 um. With the nets alternating 2.5 um apart, a 1.48 um strap leaves 1.02 um. The pitch of 5 um divides the bump pitch, so three straps of each net pass under every pad in both directions, and a bump lands on them over the pad's full length. The sign-off configuration feeds each rail at points 2 um apart along those straps under its own pads (eight points on each of three straps a bump), which the grid stage writes with the bump map. The kit gives no current-density rule for ASAP7, so electromigration is not judged. The largest currents are listed in the power run record.
+
+The first grid had M8 and M9 straps 1.6 um wide at a 10 um pitch and fed each bump at one point on each of two straps. At the workload's power it dropped 2.39% on VDD at a clock buffer where the west strip meets the spine (run signoff-top-1), against the top's share of 1.9%. Lowering one group of layers at a time to a tenth of its resistance on that layout showed where the drop lies: M8 and M9 took it from 16.7 mV to 5.9 mV, M5 and M6 with the vias below them to 12.5 mV, M7 to 14.0 mV and M1 and M2 to 13.6 mV. The redesign therefore puts its metal into M8 and M9, which take no signal tracks, and keeps M5 to M7 as they were, so routing, the tile's feed points and its IR run are unchanged.
 
 The specification's limit is 3% static drop per rail at 1.25 times the peak workload's power. Static drop scales with current, so this is 3% / 1.25 = 2.4% at the workload's own power. It is shared between the levels, since their drops add:
 
 ==================================  ========  ==============
-Share at the workload's power       Percent   mV at 0.63 V
+Share at the workload's power       Percent   mV at 0.7 V
 ==================================  ========  ==============
-inside a tile                       0.5%      3.2
-bumps to the tile pins (top)        1.9%      12.0
-total                               2.4%      15.1
+inside a tile                       0.5%      3.5
+bumps to the tile pins (top)        1.9%      13.3
+total                               2.4%      16.8
 ==================================  ========  ==============
 
-The tile's IR run feeds each M6 strap only at the points where the top's M7 straps will cross it. The drop along M6 between those crossings is therefore counted in the tile's share, and the width and pitch of the tile's M5 and M6 straps are set so that the tile meets 0.5% with that feed. The top's run feeds each rail at its own bumps only and takes the tile current at the tile pins. Both runs use the activity of the peak workload (all 8 x ``ENTRIES`` entries valid with overlapping ranges, a random header every cycle and continuous APB writes) with all eight tiles in place.
+The tile's IR run feeds each M6 strap only at the points where the top's M7 straps will cross it. The drop along M6 between those crossings is therefore counted in the tile's share, and the width and pitch of the tile's M5 and M6 straps are set so that the tile meets 0.5% with that feed. The top's run feeds each rail at its own bumps only and takes the tile current at the tile pins. Both runs use the activity of the peak workload (all 8 x ``ENTRIES`` entries valid with overlapping ranges, a random header every cycle and continuous APB writes) with all eight tiles in place. The IR runs are made at the typical corner (0.7 V), which sign-off uses for power.
 
 Port budgets of the tile
 ------------------------

@@ -42,8 +42,10 @@ set m7_offset [expr {fmod($m7_vdd - $half_pitch - $core_left + 100 * $m7_strap_p
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
   -spacing [expr {$half_pitch - $m7_strap_width}] -offset $m7_offset -starts_with GROUND
 
-# M8 and M9 for power alone, VDD and VSS half a pitch apart, so that two straps
-# of each net pass under every bump
+# M8 and M9 carry power alone, so their straps are as wide as the kit allows
+# short of its wide-metal spacing. VDD and VSS alternate half a pitch apart, and
+# the bump pitch is a whole number of strap pitches, so that three straps of each
+# net pass under every bump in both directions.
 set bump_half [expr {$bump_strap_pitch / 2}]
 set m8_offset [expr {fmod($die_middle_y - $bump_half / 2 - $core_bottom + 100 * $bump_strap_pitch, $bump_strap_pitch)}]
 set m9_offset [expr {fmod($die_middle_x - $bump_half / 2 - $core_left + 100 * $bump_strap_pitch, $bump_strap_pitch)}]
@@ -70,21 +72,25 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 # Bumps on a square pitch centred on the die, VDD and VSS alternating in both
-# directions. Each bump feeds the M9 straps of its net that pass under it.
+# directions. A bump lands on the M9 straps of its net that lie under its pad,
+# so each of those straps takes feed points along the pad's length.
 set bumps [open $build/bumps.csv w]
-puts $bumps "net,x_um,y_um"
+puts $bumps "net,x_um,y_um,pad_um"
 set reach [expr {int(floor(($die_middle_x - $core_left - $bump_size / 2) / $bump_pitch))}]
+set pad_half [expr {$bump_size / 2}]
+set strap_reach [expr {$pad_half - $bump_strap_width / 2}]
 set sources {VDD {} VSS {}}
 for {set column -$reach} {$column <= $reach} {incr column} {
   for {set row -$reach} {$row <= $reach} {incr row} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     set x [expr {$die_middle_x + $column * $bump_pitch}]
     set y [expr {$die_middle_y + $row * $bump_pitch}]
-    puts $bumps [format "%s,%.3f,%.3f" $net $x $y]
-    set first [expr {$net eq "VDD" ? $x - $bump_half / 2 : $x + $bump_half / 2}]
-    foreach strap [list $first [expr {$first + ($net eq "VDD" ? 1 : -1) * $bump_half * 2}]] {
-      if {abs($strap - $x) < $bump_size / 2} {
-        dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap $y]
+    puts $bumps [format "%s,%.3f,%.3f,%.1f" $net $x $y $bump_size]
+    set first [expr {$net eq "VDD" ? -$bump_half / 2 : $bump_half / 2}]
+    for {set strap [expr {$first - 4 * $bump_half}]} {$strap <= $strap_reach} {set strap [expr {$strap + $bump_strap_pitch}]} {
+      if {abs($strap) > $strap_reach} continue
+      for {set along [expr {-$pad_half + $bump_feed_step / 2}]} {$along < $pad_half} {set along [expr {$along + $bump_feed_step}]} {
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {$x + $strap}] [expr {$y + $along}]]
       }
     }
   }

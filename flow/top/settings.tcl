@@ -17,8 +17,9 @@ set m6_strap_width 0.288
 set m7_strap_pitch 8.64
 set m7_strap_width 0.544
 set tile_strap_offset 1.08
-set bump_strap_pitch 10.0
-set bump_strap_width 1.6
+set bump_strap_pitch 5.0
+set bump_strap_width 1.48
+set bump_feed_step 2.0
 set bump_pitch 50.0
 set bump_size 16.0
 
