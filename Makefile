@@ -41,7 +41,7 @@ synth: $(BUILD)/tile/synth.v $(BUILD)/top/synth.v
 
 # sign-off's checks of the RTL and its testbench, for each level
 SIGNOFF_CORES ?= 4
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function: function-tile function-top
 function-tile:
 	signoff run signoff/rmu_tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rmu_tile.function
@@ -52,10 +52,12 @@ function-top:
 check: function route
 	$(MAKE) check-routed early check-floorplan equiv check-scan check-reset
 
-# whole sign-off of each level, the tile first, then the project's own checks
+# whole sign-off of each level, the tile first, then the project's own checks;
+# SIGNOFF_FLAGS takes --record or --release
+SIGNOFF_FLAGS ?=
 signoff: route
-	signoff run signoff/rmu_tile.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/rmu.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/rmu_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/rmu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) metrics check-scan check-reset
 
 # small copies of the layout pictures for runs/ and the README
