@@ -74,6 +74,10 @@ check-floorplan: $(BUILD)/tile/place.odb $(BUILD)/top/place.odb
 	CHECK_LEVEL=top CHECK_DEF=$(BUILD)/top/place.def CHECK_LEFS=$(BUILD)/tile/rmu_tile.lef CHECK_TOP_LAYER=M7 \
 	  $(OPENROAD) -python -exit scripts/check_floorplan.py
 	sh tests/floorplan_faults.sh $(BUILD)/tile/place.def $(BUILD)/tile/cells.txt
+	python3 scripts/check_power_sources.py signoff/rmu.toml $(BUILD)/top/power_sources.toml
+	sed -E '0,/"M9", [0-9.]+, [0-9.]+/s//"M9", 0.000, 0.000/' $(BUILD)/top/power_sources.toml > $(BUILD)/top/moved_source.toml
+	@if python3 scripts/check_power_sources.py signoff/rmu.toml $(BUILD)/top/moved_source.toml > /dev/null; then \
+	  echo "power sources fault: not caught"; exit 1; else echo "power sources fault: caught"; fi
 
 # router violations, open wiring and negative slack of each routed level, unless pending
 check-routed: $(BUILD)/tile/final.odb $(BUILD)/top/final.odb
