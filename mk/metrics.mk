@@ -125,3 +125,13 @@ metrics-drop-maps:
 	$(call drop_map,$(TILE_IR_REPORT),VSS,$(TILE_FINAL).def,3.5,1.0,tile)
 	$(call drop_map,$(TOP_IR_REPORT),VDD,$(TOP_FINAL).def,13.3,2.0,top)
 	$(call drop_map,$(TOP_IR_REPORT),VSS,$(TOP_FINAL).def,13.3,2.0,top)
+
+# bump map of the top's grid stage over the tile outlines of its DEF
+# The planted faults run first, so that no picture is left by a script that takes bad input.
+TOP_BUILD ?= $(BUILD)/top
+.PHONY: bump-map
+bump-map: $(TOP_BUILD)/bumps.png
+
+$(TOP_BUILD)/bumps.png: scripts/bump_map.py tests/bump_map_faults.sh tests/cases/bumps_broken_line.csv $(TOP_BUILD)/grid.odb
+	sh tests/bump_map_faults.sh $(TOP_BUILD)/grid.def $(TILE_LEF)
+	python3 scripts/bump_map.py $(TOP_BUILD)/bumps.csv --def $(TOP_BUILD)/grid.def --lef $(TILE_LEF) --output $@

@@ -1,0 +1,263 @@
+Nisida-RMU integration notes
+============================
+
+Nisida-RMU is the range-match unit of one match-action stage. It is delivered as one hard block, ``rmu``, in ASAP7 for a 1.35 GHz core clock, holding eight placements of its hardened tile, ``rmu_tile``, and no memory macros. Each core cycle it takes a 1,024-bit packet header vector and the stage's exact-match result of the same header, and it returns one merged result exactly eight cycles after the header was accepted. Rules, crossbar selects, merge priorities and the default action are written over APB. The behaviour at the ports is specified in *Nisida-RMU interface*, and the structure, floorplan and budgets in *Nisida-RMU plan*.
+
+Outline and pins
+----------------
+
+The die is a square of 272.160 um a side (74,071 um²), with the core inset by 1.08 um on every side. Routing inside the block uses M1 to M7. M8 and M9 carry power alone and cover the whole outline, so no chip signal can cross the block on those layers. The eight tiles stand in four columns and two rows, with a horizontal spine between the rows and a west strip along the full height of the west edge (*Nisida-RMU plan*, sections "Floorplan" and "Outline at RTL freeze"). The north row is placed R0 and the south row MX, which the DEF writes as N and FS, so every tile's signal pins face the spine.
+
+Each tile outline is 49.896 um x 97.740 um. The placements are given at their lower-left corners:
+
+=============  ===========  ===========  ===========
+Instance       x (um)       y (um)       Orientation
+=============  ===========  ===========  ===========
+``u_tile0``    36.720       170.370      R0
+``u_tile1``    36.720       4.050        MX
+``u_tile2``    97.200       170.370      R0
+``u_tile3``    97.200       4.050        MX
+``u_tile4``    157.680      170.370      R0
+``u_tile5``    157.680      4.050        MX
+``u_tile6``    218.160      170.370      R0
+``u_tile7``    218.160      4.050        MX
+=============  ===========  ===========  ===========
+
+The spine runs from y = 101.79 um to 170.37 um, and its middle line lies at y = 136.08 um. Every signal pin sits on the west, east or south edge, and no pin sits on the north edge. Pins stand in slots 0.144 um apart, and a group of ports is separated from the next by a further 0.432 um. The layer alternates from slot to slot between the two layers of its edge. On the west and east edges a pin that would meet an M6 strap of the top's own grid takes M4 instead. The exact pin shapes are those of the top's LEF view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 10 40
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Position
+   * - west
+     - ``hdr_data``
+     - 1,024
+     - M4, M6
+     - full length in container order from north to south, containers 0 to 15 north of the spine and 16 to 31 south of it, the 32 pins of a container together with bit 0 at the north end
+   * - west
+     - ``hdr_ready``, ``hdr_valid``, ``rst_n``, ``clk``, ``em_hit``
+     - 5
+     - M4, M6
+     - at the spine's middle line, from north to south in this order
+   * - west
+     - ``em_action``
+     - 20
+     - M4, M6
+     - south of ``em_hit``, bit 0 at the north end
+   * - east
+     - ``res_valid``, ``res_hit``, ``res_source``, ``res_entry``, ``res_action``
+     - 32
+     - M4, M6
+     - at the spine, from north to south in this order, the first pin 16 slots north of the middle line
+   * - east
+     - ``scan_mode``, ``scan_en``, then ``scan_in``, then ``scan_out``
+     - 34
+     - M4, M6
+     - south of the result pins, in this order from north to south
+   * - south
+     - ``pclk``, ``presetn``
+     - 2
+     - M3, M5
+     - west end
+   * - south
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - 85
+     - M3, M5
+     - east of ``presetn`` in this order, at the south end of the west strip beside the APB slave
+
+The block has 1,202 signal pins. ``VDD`` and ``VSS`` are pins on M9 (see Power).
+
+Clocks
+------
+
+``clk`` enters on the west edge at the spine and ``pclk`` on the south edge at its west end.
+
+=========  =====================  ===============  ==================================================
+Clock      ``func``               ``shift``        Drives
+=========  =====================  ===============  ==================================================
+``clk``    740.7 ps (1.35 GHz)    10 ns (100 MHz)  every core register and the eight tile clock pins
+``pclk``   4 ns (250 MHz)         not used         the APB slave and its synchronizers
+=========  =====================  ===============  ==================================================
+
+``pclk`` is asynchronous to ``clk``. While ``scan_mode`` is high a clock multiplexer gives the APB domain ``clk`` instead, so ``pclk`` can stay idle through scan test. The constraints carry 22 ps of setup and 8 ps of hold uncertainty on both clocks and 5% on-chip variation.
+
+The tree of ``clk`` is a trunk along the spine, balanced to the clock pin at the middle of each tile's spine edge and to the top's own registers. The port registers are clocked at the mean arrival like every other register of the top. Port budgets are counted from the mean clock arrival at the unit's registers, so the neighbouring exact-match and action units of the stage must be clocked with the same insertion delay. That insertion is the mean clock arrival at the unit's registers, measured from the ``clk`` pin:
+
+=====================  =================================  =============
+Corner                 Mean clock arrival from ``clk``    Run
+=====================  =================================  =============
+SS, 0.63 V, 100 C      (figure from the release run) ps   release run
+TT, 0.7 V              (figure from the release run) ps   release run
+FF                     (figure from the release run) ps   release run
+=====================  =================================  =============
+
+No recorded run gives the mean of the whole unit. Run metrics-1, the project's clock script on the layouts of runs signoff-tile-1 and signoff-top-1 with the top's parasitics extracted from its final DEF, found every flip-flop between 322.0 ps and 381.0 ps from the ``clk`` pin at the slow corner, a skew of 58.9 ps across the unit and 187.0 ps to 210.7 ps inside a tile. Run signoff-tile-1 gives a mean of 219.4 ps from the tile's own clock pin at SS. The specification's limits are 650 ps from the ``clk`` pin to any flip-flop and 120 ps of skew across the unit.
+
+Port budgets
+------------
+
+Every port is constrained with a ``BUFx4_ASAP7_75t_R`` as its driver and a load of 10 fF. Budgets are the time outside the block, counted from the mean clock arrival at the unit's registers, with a minimum of 0 ps in every case. The functional budgets are the specification's. The project's sign-off configuration keeps them in ``shift``, where they are timed against ``clk``, and gives the scan ports the functional budgets of the header and result in ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 25 25
+
+   * - Ports
+     - Dir
+     - ``func``
+     - ``shift``
+   * - ``hdr_valid``, ``hdr_data``
+     - in
+     - 330 ps on ``clk``
+     - 330 ps on ``clk``
+   * - ``em_hit``, ``em_action``
+     - in
+     - 300 ps on ``clk``
+     - 300 ps on ``clk``
+   * - ``hdr_ready``
+     - out
+     - 370 ps on ``clk``
+     - 370 ps on ``clk``
+   * - ``res_valid``, ``res_hit``, ``res_action``, ``res_source``, ``res_entry``
+     - out
+     - 370 ps on ``clk``
+     - 370 ps on ``clk``
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 1,600 ps on ``pclk``
+     - 1,600 ps on ``clk``
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1,600 ps on ``pclk``
+     - 1,600 ps on ``clk``
+   * - ``scan_in``
+     - in
+     - 330 ps on ``clk``
+     - 4 ns on ``clk``
+   * - ``scan_out``
+     - out
+     - 370 ps on ``clk``
+     - 4 ns on ``clk``
+   * - ``scan_en``
+     - in
+     - held at 0
+     - 4 ns on ``clk``
+   * - ``scan_mode``
+     - in
+     - held at 0
+     - held at 1
+   * - ``rst_n``, ``presetn``
+     - in
+     - at most 740 ps to the first synchronizer stage, hold not checked
+     - as ``func``
+
+Every output is driven by a register. The tile's own port budgets, which matter only inside the block, are given in *Nisida-RMU plan*, section "Port budgets of the tile".
+
+Resets and readiness
+--------------------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low and asynchronous at the pins. Each passes a two-flop synchronizer in its own domain and then acts as a synchronous reset, so its clock must run while it is asserted, and its release takes effect two to four cycles after the pin rises. Either reset may be applied alone or both together, and after reset no output is unknown.
+
+A core reset clears the ``valid`` bit of every entry, returns the crossbar selects, the merge priorities and the default action to their reset values and empties the lookup pipeline. Results of headers accepted in the eight cycles before the reset reaches the core may be lost. Bounds and action pointers are not reset. An APB reset returns the slave to idle and leaves the tables and lookups unchanged. While ``presetn`` is low the APB master must hold ``apb_psel`` and ``apb_penable`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - While it acts
+     - First transfer accepted after it
+   * - ``rst_n``
+     - ``hdr_ready`` is low and no header is accepted. The APB domain still serves ID and STATUS and ends every core access with PSLVERR.
+     - A header in the first cycle in which ``hdr_ready`` is high, two to four ``clk`` cycles after ``rst_n`` rises. A core register access that starts once STATUS reads ``core_ready`` as 1.
+   * - ``presetn``
+     - ``apb_pready`` is low, and stays low for 16 ``pclk`` cycles after the synchronized release. Lookups go on.
+     - An access may start in the first ``pclk`` cycle after ``presetn`` rises. It waits and then completes normally.
+
+A header is accepted only in a cycle in which ``hdr_valid`` and ``hdr_ready`` are both high. A header presented while ``hdr_ready`` is low is not accepted and gives no result. ``em_hit`` and ``em_action`` are sampled in the cycle in which their header is accepted.
+
+The APB slave follows APB3 on ``pclk``. Every access has at least one wait state, and ``apb_pready`` is high for exactly one cycle at its end. The identification word (0x0000) and STATUS (0x0004) are served in the APB domain and complete in the second access cycle. Every other register lies in the core domain and is reached by a handshake between the two clocks, within 16 ``pclk`` cycles of the setup cycle while ``core_ready`` stays high. ``core_ready`` is bit 0 of STATUS. It is low while the core is in reset and for 64 ``clk`` cycles after, and reaches STATUS through a two-flop synchronizer, so software polls STATUS before its first rule write. An access to a core register that starts while ``core_ready`` is low, or is waiting when it falls, ends with PSLVERR and commits no entry. The register map and the rules for rule writes are in *Nisida-RMU interface*, sections "Register map", "Rule writes" and "APB access".
+
+Scan test
+---------
+
+Every flip-flop is a scan flip-flop, and every chain shifts on ``clk``. ``scan_mode`` is held high for the whole of scan test, which gives the APB domain ``clk``. ``scan_en`` high shifts the chains and low captures. It is also the test enable of every clock gate. The shift constraints leave ``scan_en`` free, so both shift and capture are timed at 10 ns, including the capture paths between the APB and core registers. In functional operation ``scan_mode`` and ``scan_en`` must be held low and ``scan_in`` is ignored. Each ``scan_out`` then follows the last register of its chain and carries nothing of use.
+
+The block has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k passes through chain k mod 2 of tile k/2 (rounded down), then through a lock-up latch on ``clk`` that is open while ``clk`` is low (``scan_lockup0`` to ``scan_lockup15``, each a ``DLLx1_ASAP7_75t_L``), and then through a segment of the top's own registers stitched by placement. The segment of chain 0 is the APB domain's registers, so ``scan_out[0]`` is driven from that domain. No chain ends on the first stage of a synchronizer. Each tile has two chains of its own.
+
+The lengths of the 16 chains are (figure from the release run), and those of the tile's two chains (figure from the release run). Each scan flip-flop passes its data on from its inverting output, so whether a chain inverts depends on its length and buffers. The order and the polarity of each chain are to be traced from the final netlist of the release. The project's scan shift simulation traces them and shifts a pattern through every chain of both levels with only ``clk`` toggling.
+
+Power
+-----
+
+Supply comes from a bump array on a 50 um pitch, centred on the die, with VDD and VSS alternating in both directions. It has five rows and five columns at 36.08, 86.08, 136.08, 186.08 and 236.08 um in x and y, 13 VDD and 12 VSS bumps, each with a square pad of 16 um. Seen from above with north at the top:
+
+===========  ======  ======  ======  ======  ======
+y / x (um)   36.08   86.08   136.08  186.08  236.08
+===========  ======  ======  ======  ======  ======
+236.08       VDD     VSS     VDD     VSS     VDD
+186.08       VSS     VDD     VSS     VDD     VSS
+136.08       VDD     VSS     VDD     VSS     VDD
+86.08        VSS     VDD     VSS     VDD     VSS
+36.08        VDD     VSS     VDD     VSS     VDD
+===========  ======  ======  ======  ======  ======
+
+The top's grid stage writes the bump map to ``bumps.csv`` in the top's build folder, one bump a line under the header ``net,x_um,y_um,pad_um``: the net, the centre of the bump in um from the die's lower-left corner and the side of its pad in um. ``make bump-map`` draws it as ``bumps.png`` beside it, with the die outline, the tile outlines in grey, VDD pads in red and VSS pads in blue.
+
+M8 and M9 carry power alone over the whole core. ``VDD`` and ``VSS`` are pins on M9 in the top's LEF view. Straps of both nets pass under every pad, three of each, so the connection from a pad down to M9 must land on the three straps of the pad's own net only. The widths, pitches and offsets of every layer of the top's and the tile's grids, and the via arrays between them, are given in *Nisida-RMU plan*, section "Power grid".
+
+The specification's limit of 3% static drop per rail at 1.25 times the peak workload's power is 2.4% at the workload's own power, shared as 0.5% inside a tile and 1.9% from the bumps to the tile pins. The block's IR runs hold each rail at its supply at the feed points under its own pads and are made at the typical corner (0.7 V), so the drop in the package and in the bumps themselves is outside these figures.
+
+Hand-off views
+--------------
+
+``make views`` collects the hand-off views of both levels in one folder of the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - View
+     - ``rmu_tile``
+     - ``rmu``
+   * - GDS
+     - the tile's layout
+     - the top's layout with the eight tiles merged
+   * - LEF
+     - abstract with its signal pins on the south edge and its M6 straps as supply pins
+     - abstract with its signal pins on three edges and M9 supply pins
+   * - Liberty
+     - one for each corner: slow, typical and fast
+     - one for each corner: slow, typical and fast
+   * - Netlist
+     - final netlist
+     - final netlist, with the tiles as instances of ``rmu_tile``
+   * - SPEF
+     - one for each corner
+     - one for each corner, of the top's own wiring
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+
+The corners are SS (0.63 V, 100 C) for slow, TT (0.7 V) for typical and the kit's FF for fast. Each Liberty view is written in a session of its own for one corner, from the level's constraints without the driving cell on the inputs, because the reader's own driver would otherwise be counted a second time on every input arc. The tile's timing views are written from its routed database, so they carry its clock tree.
+
+The views serve as follows:
+
+* To place the block and route the chip around it, read the top's LEF, and merge the top's GDS, which already holds the tiles.
+* To time the chip with the block as one cell, read the top's Liberty view of each corner.
+* To time across the block at gate level, read the top's netlist with the tile's netlist, annotate the top's SPEF on the top and the tile's SPEF of the same corner on each of ``u_tile0`` to ``u_tile7``, and read the SDC of the mode.
+* The SDC views count the port delays from the mean clock arrival at the unit's registers, which holds only with propagated clocks on the routed netlist and its SPEF.
+
+Known limits and open items
+---------------------------
+
+This is the state at the time of writing, and it is to be updated from the release run.
+
+The block is not signed off. The tile passed its whole sign-off (run signoff-tile-1). The top's first whole run (signoff-top-1) failed on static drop on VDD, 2.39% of the supply against the top's 1.9% share, worst at a clock buffer at the west end of the spine. Summed over both levels at 1.25 times the workload's power this is 3.28% on VDD against the specification's 3% (runs signoff-tile-ir and signoff-top-1), and VSS passes. The grid described in *Nisida-RMU plan*, section "Power grid", replaces the one of that run, and its drop on VDD is (figure from the release run). Run signoff-top-1 was also made without recording its figures, so the top has no recorded sign-off figures yet.
+
+The DRC of both levels reports markers only in rules that stock ASAP7 blocks also break (28,835 at the tile in run signoff-tile-1, 149,198 in 12 rules at the top in run signoff-top-1). Electromigration is not judged, because the kit gives no current-density rule. The figures left open in these notes (the mean clock arrival at each corner, the chain lengths and the drop of the present grid) come from the release run.
