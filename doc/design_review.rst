@@ -1,7 +1,7 @@
 Nisida-RMU design review
 ========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. R1 to R11 were found in the first plan and R12 to R15 in a second reading of the corrected one. Every case below held, and *Nisida-RMU plan* and *Nisida-RMU interface* carry the fix. The last column names the testbench run or the flow and sign-off run that shows it.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. R1 to R11 were found in the first plan, R12 to R15 in a second reading of the corrected one, and R16 to R20 in a reading of the redesigned power grid before it was built. Every case below held, and *Nisida-RMU plan* and *Nisida-RMU interface* carry the fix. The last column names the testbench run or the flow and sign-off run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +71,23 @@ The plan was reviewed against the requirements before design work began, by work
      - serious
      - The tile's IR run feeds each M6 strap only at the points where the top's M7 straps will cross it, and the 0.5% limit is kept.
      - tile IR run
+   * - R16. The sign-off configuration still fed the top at the first grid's points after the M8 and M9 straps moved. The point at (33.58, 36.08) um falls in the gap between the new VSS strap (31.59 to 33.07) and VDD strap (34.09 to 35.57), so each rail would have been fed at points on no wire of its net.
+     - serious
+     - The configuration takes the 312 VDD and 288 VSS points that the grid stage writes, and the floorplan check compares the two and is shown to fail on a moved point.
+     - ``make check-floorplan``, top IR run
+   * - R17. The plan said the top's run takes each tile's current at its pins. In the first run of the new grid 4.9 of a tile's 7.5 mA on VDD entered through its middle M7 column, and single V6 arrays there carried up to 0.8 mA, against 32 uA in the largest M6 segment of the tile's own run. The analysis lumps a hardened block's power near its middle.
+     - minor
+     - The plan says so. The currents near the tiles are artefacts of that model, so the power record quotes the top's currents away from the tiles and the landing current from the tile's own run. The worst drop lies at a top cell, and adding the two levels' worst drops stays conservative.
+     - top and tile IR runs
+   * - R18. The plan gave the V8 spacing rule as the reason for the M8 to M9 cut pitch of 0.114 um, but the kit's default via pitch of 0.097 um already leaves the 57 nm it asks for.
+     - minor
+     - The plan gives the real reason, which is that the default arrays failed sign-off's GDS wire check, and states the 74 nm left. It also notes that the M7 to M8 default pitch leaves 46 nm against 45 nm.
+     - top DRC and GDS checks
+   * - R19. The plan placed the M8 and M9 straps only under the bump rows and columns, quoted the 1 um spacing rule as the LEF's width table alone, gave M9 a maximum width that only M8 has in the LEF, and called M7 unchanged although its strap ends moved by up to 1.3 um.
+     - minor
+     - The plan describes a mesh over the whole core (54 VDD and 53 VSS straps a layer), both sources of the spacing rule, M9's width limit from the DRC deck, and the moved M7 ends, which the new routing covers.
+     - top routing run
+   * - R20. The 16 um pad has no stated shape or landing rule, and at a 50 um pitch it covers 10.2% of the Pad layer, where the LEF asks for 20% over 100 um windows. The feed model treats each pad as an ideal conductor along its three straps. With a round pad (4 of 24 points dropped) the drop rose from 0.95% to 0.98% on VDD, and with two points a strap to 1.09%.
+     - minor
+     - The integration notes state a square pad landing by V9 only on the three M9 straps of its own net, and leave the Pad layer and its density to the package design. The drop sum keeps margin for both other feed models.
+     - top IR run, integration notes

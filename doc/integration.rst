@@ -209,7 +209,7 @@ y / x (um)   36.08   86.08   136.08  186.08  236.08
 
 The top's grid stage writes the bump map to ``bumps.csv`` in the top's build folder, one bump a line under the header ``net,x_um,y_um,pad_um``: the net, the centre of the bump in um from the die's lower-left corner and the side of its pad in um. ``make bump-map`` draws it as ``bumps.png`` beside it, with the die outline, the tile outlines in grey, VDD pads in red and VSS pads in blue.
 
-M8 and M9 carry power alone over the whole core. ``VDD`` and ``VSS`` are pins on M9 in the top's LEF view. Straps of both nets pass under every pad, three of each, so the connection from a pad down to M9 must land on the three straps of the pad's own net only. The widths, pitches and offsets of every layer of the top's and the tile's grids, and the via arrays between them, are given in *Nisida-RMU plan*, section "Power grid".
+M8 and M9 carry power alone over the whole core. ``VDD`` and ``VSS`` are pins on M9 in the top's LEF view. Straps of both nets pass under every pad, three of each, so the connection from a pad down to M9 must land on the three straps of the pad's own net only. The block draws no Pad layer. The pad, its V9 arrays and the Pad layer's density (at least 20% over 100 um windows in the kit's LEF, where a 16 um pad at a 50 um pitch covers 10.2%) belong to the package design. The block's IR runs feed each rail along the full length of its three straps under the pad, which is the model for a square pad landing on them. The widths, pitches and offsets of every layer of the top's and the tile's grids, and the via arrays between them, are given in *Nisida-RMU plan*, section "Power grid".
 
 The specification's limit of 3% static drop per rail at 1.25 times the peak workload's power is 2.4% at the workload's own power, shared as 0.5% inside a tile and 1.9% from the bumps to the tile pins. The block's IR runs hold each rail at its supply at the feed points under its own pads and are made at the typical corner (0.7 V), so the drop in the package and in the bumps themselves is outside these figures.
 

@@ -189,7 +189,7 @@ Power grid
 
 Supply comes from a bump array on a 50 um pitch, centred on the die, with VDD and VSS alternating in both directions. On the 272.16 um die this gives five rows and five columns at 36.08, 86.08, 136.08, 186.08 and 236.08 um, 13 VDD and 12 VSS bumps, each with a 16 um pad. The top's grid stage writes the bump map (net, centre and pad size of each bump) to ``bumps.csv`` in the top's build folder.
 
-The top's grid is a mesh from the bumps down to the cell rails. M8 and M9 carry power alone, under every bump row and column. M7 is shared with the top's signals and crosses the tiles, where its straps land on the tile's M6 straps. The strip and the spine have their own M5 and M6 straps and M1 and M2 rails.
+The top's grid is a mesh from the bumps down to the cell rails. M8 and M9 carry power alone and cover the whole core, with 54 VDD and 53 VSS straps on each layer. M7 is shared with the top's signals and crosses the tiles, where its straps land on the tile's M6 straps. The strip and the spine have their own M5 and M6 straps and M1 and M2 rails.
 
 =====  =====  ==========  ======  =================  ====================================  ==================
 Layer  Dir.   Nets        Width   Pitch of a net     First VDD strap                       Extent
@@ -225,13 +225,13 @@ M1 to M2    one cut a rail        rails stacked
 M2 to M5    one cut a level       stacked at each rail and M5 strap crossing
 M5 to M6    as drawn by the grid  full crossing
 M6 to M7    0.078                 the kit's V6 spacing of 45 nm, also at the tile pins
-M7 to M8    as drawn by the grid  full crossing
-M8 to M9    0.114                 the kit's V8 spacing of 57 nm
+M7 to M8    0.078 (default)       46 nm between cuts, against the kit's 45 nm
+M8 to M9    0.114                 the default arrays failed sign-off's GDS wire check, 74 nm between cuts
 ==========  ====================  ========================================================
 
-M8 and M9 are as wide as the kit's wide-metal rule allows at this pitch. A strap 1 um wide or more needs 1 um of space to a parallel strap, and no M8 or M9 shape may be wider than 2 um. With the nets alternating 2.5 um apart, a 1.48 um strap leaves 1.02 um. The pitch of 5 um divides the bump pitch, so three straps of each net pass under every pad in both directions, and a bump lands on them over the pad's full length. The sign-off configuration feeds each rail at points 2 um apart along those straps under its own pads (eight points on each of three straps a bump), which the grid stage writes with the bump map. The kit gives no current-density rule for ASAP7, so electromigration is not judged. The largest currents are listed in the power run record.
+M8 and M9 are as wide as the kit's wide-metal rule allows at this pitch. A strap 1 um wide or more needs 1 um of space to a parallel strap (the LEF's spacing table, for a parallel run over 1.8 um, and the DRC deck's M8.S.8 and M9.S.8, for any edge 1 um long or more). The LEF limits M8 to 2 um in width, and the DRC deck limits both layers. With the nets alternating 2.5 um apart, a 1.48 um strap leaves 1.02 um. The pitch of 5 um divides the bump pitch, so three straps of each net pass under every pad in both directions, and a bump lands on them over the pad's full length. The sign-off configuration feeds each rail at points 2 um apart along those straps under its own pads (eight points on each of three straps a bump), which the grid stage writes with the bump map. The kit gives no current-density rule for ASAP7, so electromigration is not judged. The largest currents are listed in the power run record.
 
-The first grid had M8 and M9 straps 1.6 um wide at a 10 um pitch and fed each bump at one point on each of two straps. At the workload's power it dropped 2.39% on VDD at a clock buffer where the west strip meets the spine (run signoff-top-1), against the top's share of 1.9%. Lowering one group of layers at a time to a tenth of its resistance on that layout showed where the drop lies: M8 and M9 took it from 16.7 mV to 5.9 mV, M5 and M6 with the vias below them to 12.5 mV, M7 to 14.0 mV and M1 and M2 to 13.6 mV. The redesign therefore puts its metal into M8 and M9, which take no signal tracks, and keeps M5 to M7 as they were, so routing, the tile's feed points and its IR run are unchanged.
+The first grid had M8 and M9 straps 1.6 um wide at a 10 um pitch and fed each bump at one point on each of two straps. At the workload's power it dropped 2.39% on VDD at a clock buffer where the west strip meets the spine (run signoff-top-1), against the top's share of 1.9%. Lowering one group of layers at a time to a tenth of its resistance on that layout showed where the drop lies: M8 and M9 took it from 16.7 mV to 5.9 mV, M5 and M6 with the vias below them to 12.5 mV, M7 to 14.0 mV and M1 and M2 to 13.6 mV. The redesign therefore puts its metal into M8 and M9, which take no signal tracks, and keeps the M5 to M7 straps where they were, so the tile's feed points and its IR run are unchanged. Only the ends of the M7 straps moved, by up to 1.3 um, which the routing of the new layout takes into account.
 
 The specification's limit is 3% static drop per rail at 1.25 times the peak workload's power. Static drop scales with current, so this is 3% / 1.25 = 2.4% at the workload's own power. It is shared between the levels, since their drops add:
 
@@ -243,7 +243,7 @@ bumps to the tile pins (top)        1.9%      13.3
 total                               2.4%      16.8
 ==================================  ========  ==============
 
-The tile's IR run feeds each M6 strap only at the points where the top's M7 straps will cross it. The drop along M6 between those crossings is therefore counted in the tile's share, and the width and pitch of the tile's M5 and M6 straps are set so that the tile meets 0.5% with that feed. The top's run feeds each rail at its own bumps only and takes the tile current at the tile pins. Both runs use the activity of the peak workload (all 8 x ``ENTRIES`` entries valid with overlapping ranges, a random header every cycle and continuous APB writes) with all eight tiles in place. The IR runs are made at the typical corner (0.7 V), which sign-off uses for power.
+The tile's IR run feeds each M6 strap only at the points where the top's M7 straps will cross it. The drop along M6 between those crossings is therefore counted in the tile's share, and the width and pitch of the tile's M5 and M6 straps are set so that the tile meets 0.5% with that feed. The top's run feeds each rail at its own bumps only. It lumps each tile's power near the tile's middle, so the currents that it shows at the M7 crossings over a tile are not those of the real grid. The current landing at each crossing is read from the tile's own run instead, and adding the two levels' worst drops stays conservative. Both runs use the activity of the peak workload (all 8 x ``ENTRIES`` entries valid with overlapping ranges, a random header every cycle and continuous APB writes) with all eight tiles in place. The IR runs are made at the typical corner (0.7 V), which sign-off uses for power.
 
 Port budgets of the tile
 ------------------------
