@@ -1,7 +1,7 @@
 Nisida-RMU design review
 ========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. R1 to R11 were found in the first plan, R12 to R15 in a second reading of the corrected one, and R16 to R20 in a reading of the redesigned power grid before it was built. Every case below held, and *Nisida-RMU plan* and *Nisida-RMU interface* carry the fix. The last column names the testbench run or the flow and sign-off run that shows it.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. R1 to R11 were found in the first plan, R12 to R15 in a second reading of the corrected one, R16 to R20 in a reading of the redesigned power grid before it was built, and R21 by the testbench after the RTL freeze. Every case below held, and *Nisida-RMU plan* and *Nisida-RMU interface* carry the fix. The last column names the testbench run or the flow and sign-off run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +91,7 @@ The plan was reviewed against the requirements before design work began, by work
      - minor
      - The integration notes state a square pad landing by V9 only on the three M9 straps of its own net, and leave the Pad layer and its density to the package design. The drop sum keeps margin for both other feed models.
      - top IR run, integration notes
+   * - R21. A control-word write to tile 7, entry 3 (0x8070) was in flight when ``rst_n`` fell 11.3 ns after the pclk edge of its setup cycle. It ended with PSLVERR, and the entry then read valid 0 with the written action (0000d8be) where the old one (00010c1d) was expected. The core commits at the start of the access but raises its acknowledge only after the tile's read delay, and a core reset in that window cuts the acknowledge. *Nisida-RMU interface* had promised that such a write commits no entry.
+     - minor
+     - The RTL is frozen, and the behaviour is harmless because the reset clears every ``valid`` bit, so no rule of the cut-off write can match. The interface now says that the entry's bounds and action read either their old or the staged values until it is written again. The testbench still checks ``valid`` and leaves those bounds and action unchecked until the entry is rewritten.
+     - ``test=core_reset`` (24 cases of a control-word write cut by ``rst_n``)

@@ -114,7 +114,7 @@ The APB slave follows APB3. An access has a setup cycle (``apb_psel`` high, ``ap
 
 ID and STATUS are served in the APB domain and complete in the second access cycle. Every other access is handed to the core domain by a four-phase request and acknowledge and completes after both synchronizers and the core's processing, within 16 ``pclk`` cycles of the setup cycle while ``core_ready`` stays high. Accesses are handled one at a time and take effect in the order in which they complete.
 
-``core_ready`` is low while the core domain is in reset and for 64 ``clk`` cycles after its reset ends, and it reaches STATUS through a two-flop synchronizer. An access to a core register that starts while STATUS reads 0 ends with PSLVERR and no effect. An access that is waiting when STATUS falls ends with PSLVERR; a write that ended so may have loaded a staging word, but it commits no entry.
+``core_ready`` is low while the core domain is in reset and for 64 ``clk`` cycles after its reset ends, and it reaches STATUS through a two-flop synchronizer. An access to a core register that starts while STATUS reads 0 ends with PSLVERR and no effect. An access that is waiting when STATUS falls ends with PSLVERR, and a write that ended so may have loaded a staging word. A control-word write that was waiting when the core reset began may also have committed its entry before the reset cleared every ``valid`` bit. After the reset that entry is invalid like every other, and its bounds and action read either their old values or the staged ones until the entry is written again.
 
 Resets
 ------

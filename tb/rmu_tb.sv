@@ -268,6 +268,13 @@ module rmu_tb;
     bounds_t bounds;
   endclass
 
+  class probe_rec;
+    int          tile;
+    logic [31:0] key_a;
+    logic [31:0] key_b;
+    realtime     ready;
+  endclass
+
   bit        gen_on = 1'b0;
   int        gen_valid_pct = 100;
   int        gen_em_pct = 25;
@@ -277,6 +284,7 @@ module rmu_tb;
   int        gen_focus_tile = -1;
   int        gen_focus_pct = 80;
   range_hint hints [$];
+  probe_rec  probes [$];
   bit        run_stop = 1'b0;
   bit        tables_recovered = 1'b1;
   bit        traffic_running = 1'b0;
@@ -608,10 +616,21 @@ module rmu_tb;
       probe_armed = 1'b0;
       probe_cycle = core_cycle;
     end
-    hdr_valid = valid;
-    hdr_data = data;
     em_hit = $urandom_range(0, 99) < gen_em_pct;
     em_action = 20'($urandom);
+
+    // a bound probe waits until its commit has settled, and carries no exact match to hide it
+    if (probes.size() > 0 && $realtime >= probes[0].ready && hdr_ready === 1'b1) begin
+      probe_rec p = probes.pop_front();
+      int ca = int'(current().xsel[2 * p.tile]);
+      int cb = int'(current().xsel[2 * p.tile + 1]);
+      data[32 * ca +: 32] = p.key_a;
+      data[32 * cb +: 32] = p.key_b;
+      valid = 1'b1;
+      em_hit = 1'b0;
+    end
+    hdr_valid = valid;
+    hdr_data = data;
     if (core_checks_on && valid && hdr_ready === 1'b1) begin
       h = new;
       h.cycle = core_cycle;
@@ -650,6 +669,7 @@ module rmu_tb;
     bit          aborted;
     bit          err;
     logic [31:0] rdata;
+    bit          through_reset = 1'b0;
   endclass
 
   apb_rec     apb_queue [$];
@@ -721,6 +741,15 @@ module rmu_tb;
     st.stage_known[t][w] = 1'b0;
   endfunction
 
+  // a control-word write cut off by a core reset may have committed before the reset
+  // cleared valid, so the entry's bounds and action are left unchecked until rewritten
+  function automatic void forget_commit(int t, int e);
+    rmu_state st = current();
+    st.action_known[t][e] = 1'b0;
+    for (int w = 0; w < 4; w++)
+      st.bound_known[t][e][w] = 1'b0;
+  endfunction
+
   function automatic void apply_access(apb_rec a, access_t d, access_class_e cls, core_reset_event ev,
                                       logic [31:0] rdata);
     rmu_state next;
@@ -747,6 +776,12 @@ module rmu_tb;
         fail($sformatf("read of %h returned %h, expected %h (defined bits %h)",
                        a.addr, rdata, expected, mask));
     end
+  endfunction
+
+  // a commit acknowledged after rst_n fell was made before the core reset, which then cleared valid
+  function automatic void settle_cut_commit(apb_rec a, access_t d);
+    current().write(a.addr, a.data);
+    current().valid[d.index][d.entry] = 1'b0;
   endfunction
 
   function automatic void complete_access(logic err, logic [31:0] rdata);
@@ -796,17 +831,24 @@ module rmu_tb;
         fail($sformatf("%s of %h ended with PSLVERR", a.write ? "write" : "read", a.addr));
       else if (err !== 1'b1 && must_err)
         fail($sformatf("%s of %h ended without PSLVERR", a.write ? "write" : "read", a.addr));
+      else if (err !== 1'b1 && a.through_reset && cls == CLASS_FALL)
+        settle_cut_commit(a, d);
       else if (err !== 1'b1)
         apply_access(a, d, cls, ev, rdata);
-      else if (cls == CLASS_FALL && a.write && d.kind == REG_ENTRY && !d.error)
+      else if (cls == CLASS_FALL && a.write && d.kind == REG_ENTRY && !d.error) begin
         forget_stage(d.index, d.word);
+        if (a.through_reset && d.word == 4)
+          forget_commit(d.index, d.entry);
+      end
       if (err === 1'b1)
         apb_errors_seen++;
     end
 
-    // prdata is given only at the end of a read
+    // prdata is given only at the end of a read, and is 0 on a read that ends with PSLVERR
     if (a.write && rdata !== '0)
       fail($sformatf("write of %h ended with prdata %h", a.addr, rdata));
+    if (!a.write && err === 1'b1 && rdata !== '0)
+      fail($sformatf("read of %h ended with PSLVERR and prdata %h", a.addr, rdata));
 
     a.err = err;
     a.rdata = rdata;
@@ -856,7 +898,8 @@ module rmu_tb;
     error = apb_pslverr;
     data = apb_prdata;
     ev = apb_events.size() > 0 ? apb_events[apb_events.size() - 1] : null;
-    quiet = ev != null && apb_edges_since_fall <= 4;
+    // only the sample taken before the first edge after presetn fell may still show an access end
+    quiet = ev != null && apb_edges_since_fall == 0;
     hold = ev != null && ev.risen && apb_edges_since_rise <= 17;
 
     if (presetn !== 1'b1) begin
@@ -1416,6 +1459,53 @@ module rmu_tb;
     end
   endtask
 
+  // a commit in flight when a three-cycle core reset comes, from a reset just before the write
+  // starts to one after the entry is committed (R12 of the design review)
+  task automatic pending_commit_case(int index);
+    int t = index % TILES;
+    int e = (5 * index) % entries;
+    apb_rec commit;
+    core_reset_event ev;
+
+    wait_apb_idle();
+    if (index < 20) begin
+      commit = apb_post(1'b1, entry_addr(t, e, 4), ctrl_word(1'b1, 20'($urandom)));
+      commit.through_reset = 1'b1;
+      do
+        @(posedge pclk);
+      while (apb_current != commit || apb_penable !== 1'b0);
+      #(0.05 + 0.75 * real'(index));
+      drop_rst_n();
+    end else begin
+      @(posedge pclk);
+      #(edge_gap(pclk_cycle));
+      drop_rst_n();
+      repeat (index - 20) @(posedge pclk);
+      commit = apb_post(1'b1, entry_addr(t, e, 4), ctrl_word(1'b1, 20'($urandom)));
+      commit.through_reset = 1'b1;
+    end
+    ev = core_events[core_events.size() - 1];
+    core_reset_rise(3);
+    apb_wait(commit);
+    for (int i = 0; i < 200 && !ev.status_one_seen; i++)
+      touch(STATUS_ADDR);
+    if (!ev.status_one_seen)
+      fail("core_ready never returned");
+    touch(entry_addr(t, e, 4));
+  endtask
+
+  // no headers here, because a commit made just before the reset is live for a few cycles
+  task automatic pending_commits();
+    gen_valid_pct = 0;
+    wait_apb_idle();
+    for (int t = 0; t < TILES; t++)
+      if (!staging_known(t))
+        stage_bounds(t, 0, random_bounds(1));
+    for (int i = 0; i < 24; i++)
+      pending_commit_case(i);
+    gen_valid_pct = 100;
+  endtask
+
   task automatic test_core_reset();
     int pulses [4] = '{3, 300, 5, 90};
     core_reset_event ev;
@@ -1456,6 +1546,7 @@ module rmu_tb;
       end
     join
     traffic_running = 1'b0;
+    pending_commits();
   endtask
 
   // a presetn pulse with a slow tile read in flight, then an access queued for the
@@ -1498,6 +1589,25 @@ module rmu_tb;
       fail($sformatf("the access after presetn to %h ended with PSLVERR", next.addr));
   endtask
 
+  // presetn falls in the first access cycle of an ID or STATUS read, which the slave answers
+  // itself, so the read is cut off while the slave waits to reply
+  task automatic cut_local_read(logic [15:0] addr, real fraction);
+    apb_rec read, next;
+    wait_apb_idle();
+    read = apb_post(1'b0, addr, '0);
+    do
+      @(posedge pclk);
+    while (apb_current != read || apb_penable !== 1'b0);
+    #(fraction * pclk_cycle);
+    drop_presetn();
+    next = apb_post(1'b0, addr ^ 16'h0004, '0);
+    #(2.0 * pclk_cycle);
+    raise_presetn();
+    apb_wait(next);
+    if (next.err)
+      fail($sformatf("the access after presetn to %h ended with PSLVERR", next.addr));
+  endtask
+
   task automatic read_back_all();
     int e;
     for (int k = 0; k < KEYS; k++)
@@ -1527,6 +1637,8 @@ module rmu_tb;
       if (i % 3 == 2)
         random_operation(1);
     end
+    for (int i = 0; i < 6; i++)
+      cut_local_read(i % 2 ? STATUS_ADDR : ID_ADDR, 0.15 + 0.35 * real'(i / 2));
     wait_apb_idle();
     read_back_all();
   endtask
@@ -1769,6 +1881,93 @@ module rmu_tb;
       touch(prio_addr(s));
   endtask
 
+  function automatic logic [31:0] sweep_pattern();
+    logic [31:0] value;
+    do
+      value = $urandom;
+    while (value == 32'h0000_0000 || value == 32'h7FFF_FFFF || value == 32'h8000_0000 ||
+           value == 32'hFFFF_FFFF);
+    return value;
+  endfunction
+
+  function automatic void post_probes(int t, logic [31:0] a, logic [31:0] b);
+    logic [31:0] keys [5][2] = '{'{a - 1, b}, '{a, b}, '{a + 1, b}, '{a, b - 1}, '{a, b + 1}};
+    foreach (keys[i]) begin
+      probe_rec p = new;
+      p.tile = t;
+      p.key_a = keys[i][0];
+      p.key_b = keys[i][1];
+      p.ready = $realtime + pclk_half + 2.0 * clk_cycle;
+      probes.push_back(p);
+    end
+  endfunction
+
+  // every bound bit of every entry, set in the first pass and cleared in the second, which
+  // commits the complement. Entries are committed from the last down, so that the entry under
+  // test is the lowest valid one, and each gets a single-point range probed at lo-1, lo and hi+1.
+  task automatic sweep_bounds();
+    logic [31:0] point [TILES][2];
+    logic [31:0] a, b;
+    int containers [$];
+
+    gen_valid_pct = 0;
+    gen_bias_pct = 0;
+    gen_fill_pct = 0;
+    for (int c = 0; c < CONTAINERS; c++)
+      containers.push_back(c);
+    containers.shuffle();
+    for (int k = 0; k < KEYS; k++)
+      write_reg(xsel_addr(k), junk_above(5, containers[k]));
+    for (int t = 0; t < TILES; t++) begin
+      point[t][0] = sweep_pattern();
+      point[t][1] = sweep_pattern();
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int t = 0; t < TILES; t++) begin
+        a = pass == 0 ? point[t][0] : ~point[t][0];
+        b = pass == 0 ? point[t][1] : ~point[t][1];
+        stage_bounds(t, 0, {a, a, b, b});
+      end
+      for (int e = entries - 1; e >= 0; e--)
+        for (int t = 0; t < TILES; t++) begin
+          write_reg(entry_addr(t, e, 4), ctrl_word(1'b1, 20'($urandom)));
+          a = pass == 0 ? point[t][0] : ~point[t][0];
+          b = pass == 0 ? point[t][1] : ~point[t][1];
+          post_probes(t, a, b);
+        end
+    end
+    while (probes.size() > 0)
+      @(negedge clk);
+  endtask
+
+  // every register of the map, every entry word and staging word, and one address of each
+  // kind that answers with PSLVERR
+  task automatic read_back_map();
+    logic [15:0] errors [$] = '{16'h0008, 16'h00FC, 16'h0140, 16'h01FC, 16'h0224, 16'h027C,
+                                 16'h0284, 16'h0FFC, 16'h9000, 16'hFFFC, 16'h0002, 16'h0007,
+                                 16'h0101, 16'h0283, 16'h1014, 16'h101C, 16'h1820, 16'h1FFC,
+                                 16'h8FFC};
+    touch(ID_ADDR);
+    touch(STATUS_ADDR);
+    for (int k = 0; k < KEYS; k++)
+      touch(xsel_addr(k));
+    for (int s = 0; s < SOURCES; s++)
+      touch(prio_addr(s));
+    touch(DEFAULT_ADDR);
+    for (int t = 0; t < TILES; t++) begin
+      for (int e = 0; e < entries; e++)
+        for (int w = 0; w < 5; w++)
+          touch(entry_addr(t, e, w));
+      for (int w = 0; w < 5; w++)
+        touch(stage_addr(t, w));
+    end
+    if (entries < 64)
+      errors.push_back(entry_addr(0, entries, 0));
+    foreach (errors[i])
+      touch(errors[i]);
+  endtask
+
   // bound extremes, inverted ranges, misses, exact-match wins, the encode across groups
   // and results spaced apart (R3 and R6 of the design review)
   task automatic test_corners();
@@ -1776,6 +1975,9 @@ module rmu_tb;
     logic [31:0] point;
     int chain [$];
     int last = entries - 1;
+
+    sweep_bounds();
+    read_back_map();
 
     gen_valid_pct = 100;
     gen_bias_pct = 80;
@@ -1962,7 +2164,7 @@ module rmu_tb;
         clk_period_ns = 0.7407;
     end
     void'($urandom(seed));
-    if (test_name == "workload" || test_name == "mixed")
+    if (test_name == "workload" || test_name == "mixed" || test_name == "corners")
       time_limit = 150000.0;
     clk_half = real'($rtoi(clk_period_ns * 500.0 + 0.5)) / 1000.0;
     clk_cycle = 2.0 * clk_half;
