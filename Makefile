@@ -35,7 +35,9 @@ include tools/synth.mk
 -include tools/route.mk
 -include tools/equiv.mk
 -include tools/sim.mk
+-include tools/views.mk
 include mk/metrics.mk
+include mk/views.mk
 
 synth: $(BUILD)/tile/synth.v $(BUILD)/top/synth.v
 

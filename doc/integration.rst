@@ -216,7 +216,7 @@ The specification's limit of 3% static drop per rail at 1.25 times the peak work
 Hand-off views
 --------------
 
-``make views`` collects the hand-off views of both levels in one folder of the build.
+``make views`` writes the hand-off views of both levels into build/views/rmu_tile and build/views/rmu, where the GDS and the netlist stand as links to the finished layouts.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +244,9 @@ Hand-off views
      - ``func`` and ``shift``
      - ``func`` and ``shift``
 
-The corners are SS (0.63 V, 100 C) for slow, TT (0.7 V) for typical and the kit's FF for fast. Each Liberty view is written in a session of its own for one corner, from the level's constraints without the driving cell on the inputs, because the reader's own driver would otherwise be counted a second time on every input arc. The tile's timing views are written from its routed database, so they carry its clock tree.
+The corners are SS (0.63 V, 100 C) for slow, TT (0.7 V) for typical and the kit's FF for fast. Each Liberty view is written in a session of its own for one corner, from the level's constraints without the driving cell on the inputs, because the reader's own driver would otherwise be counted a second time on every input arc. The tile's timing views are written from its routed database, so they carry its clock tree. The top's are written with each tile read through the tile's own view of the same corner. The delay arcs and clock tree paths of a view carry no derate, which the reader applies to them as to any cell, while its setup and hold constraints hold the derates of the block's own paths.
+
+The Liberty view and the SPEF of a corner come from one session, so the SPEF is the one that the view was read with. By default it is the router's extraction. With ``VIEW_PARASITICS=signoff`` the views are written on sign-off's own extraction instead, which needs a sign-off run of the same layout and is refused for any other. ``make check-views`` holds every Liberty view to the level's own timing at its ports (OpenSTA on the netlist, that SPEF and the constraints of ``func``) within 1% or 0.5 ps, whichever is larger.
 
 The views serve as follows:
 
@@ -259,5 +261,7 @@ Known limits and open items
 This is the state at the time of writing, and it is to be updated from the release run.
 
 The block is not signed off. The tile passed its whole sign-off (run signoff-tile-1). The top's first whole run (signoff-top-1) failed on static drop on VDD, 2.39% of the supply against the top's 1.9% share, worst at a clock buffer at the west end of the spine. Summed over both levels at 1.25 times the workload's power this is 3.28% on VDD against the specification's 3% (runs signoff-tile-ir and signoff-top-1), and VSS passes. The grid described in *Nisida-RMU plan*, section "Power grid", replaces the one of that run, and its drop on VDD is (figure from the release run). Run signoff-top-1 was also made without recording its figures, so the top has no recorded sign-off figures yet.
+
+The top's Liberty views differ from OpenSTA's timing of the top by up to 5.8 ps (slow), 4.1 ps (typical) and 3.2 ps (fast) in the hold constraints, and in one setup constraint at the typical corner, of the APB inputs ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and ``apb_pwdata``. The router's timer, which writes the views, reads the early delay of some of the kit's AOI22 cells on these paths faster than OpenSTA does, by 4.2 ps at one AOI22x1 (A2 to Y, falling) with the same input slew and load. Every other figure of both levels agrees within the tolerance above. Views written on the router's extraction differ from OpenSTA's timing on sign-off's own extraction by up to 6.4 ps at the tile's ports (slow corner), and views written with ``VIEW_PARASITICS=signoff`` agree with it within 0.9 ps, so views for release are written that way.
 
 The DRC of both levels reports markers only in rules that stock ASAP7 blocks also break (28,835 at the tile in run signoff-tile-1, 149,198 in 12 rules at the top in run signoff-top-1). Electromigration is not judged, because the kit gives no current-density rule. The figures left open in these notes (the mean clock arrival at each corner, the chain lengths and the drop of the present grid) come from the release run.

@@ -1,0 +1,154 @@
+source [file dirname [file normalize [info script]]]/../metrics/session.tcl
+
+set design [setting VIEWS_DESIGN]
+set corner [setting VIEWS_CORNER]
+set netlist [readable [setting VIEWS_NETLIST]]
+set spef [readable [setting VIEWS_SPEF]]
+set output [setting VIEWS_OUTPUT]
+
+read_kit $corner
+if {$design eq "rmu"} {
+  read_liberty [readable [setting VIEWS_TILE_LIBERTY]]
+}
+read_verilog $netlist
+link_design $design
+read_spef $spef
+
+# The views leave the port drivers out. The top's constraints set them in every
+# case, so the command is idled while they are read.
+set ::env(RMU_VIEW) 1
+rename set_driving_cell set_driving_cell_of_constraints
+proc set_driving_cell {args} {}
+read_constraints [setting VIEWS_SDC] func
+rename set_driving_cell ""
+rename set_driving_cell_of_constraints set_driving_cell
+
+# The views carry no clock uncertainty, which the level above adds once for the
+# whole path, so required times are taken without it.
+set_clock_uncertainty 0 [all_clocks]
+
+set out [open $output w]
+puts $out "design\t$design"
+puts $out "corner\t$corner"
+puts $out "unannotated\t[check_annotation]"
+
+# An input bounded by a maximum delay that ignores clock latency (the asynchronous
+# resets) has no clocked required time. The view gives it a setup arc to the
+# capturing clock, so its required time is restated against that clock: the
+# period less the data delay and setup, plus the early clock arrival at the
+# capturing register, as for any clocked input.
+proc bound_times {port} {
+  set times {}
+  foreach transition {rise fall} {
+    set ends [find_timing_paths -${transition}_from $port -path_delay max]
+    if {[llength $ends] != 1 || ![$ends is_path_delay]} {
+      fail "[get_full_name $port]: no single bounded path from the port"
+    }
+
+    # the path end is gone once another property asks for timing
+    set needed [expr {[sta::time_sta_ui [$ends data_arrival_time]] + [sta::time_sta_ui [$ends margin]]}]
+    set register [get_cells -of_objects [get_property $ends endpoint]]
+    set clock_pin [get_pins -of_objects $register -filter "is_register_clock"]
+    set clock [clock_names $clock_pin]
+    if {[llength $clock_pin] != 1 || [llength $clock] != 1} {
+      fail "[get_full_name $port]: no single clock at [get_full_name $register]"
+    }
+    set capture [get_property $clock_pin arrival_min_rise]
+    lappend times [expr {[get_property [get_clocks $clock] period] - $needed + $capture}]
+  }
+  return [list $clock ^ --- [format %.4f [lindex $times 0]] --- [format %.4f [lindex $times 1]]]
+}
+
+# Required times at each input and arrivals at each output, for each clock that
+# reaches the port, as min:max of a rising and a falling edge at the port.
+proc edge_times {command port} {
+  sta::redirect_string_begin
+  $command -digits 4 $port
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split [string trim $text] "\n"] {
+    if {[regexp {^\s*r 0\.0+:0\.0+ f 0\.0+:0\.0+$} $line]} {
+      continue
+    }
+    if {$command eq "report_required" && [regexp {^\s*r ---:(-?[\d.]+) f ---:(-?[\d.]+)$} $line]} {
+      lappend found [bound_times $port]
+      continue
+    }
+    if {![regexp {^\((\S+) (\^|v)\) r (-?[\d.]+|---):(-?[\d.]+|---) f (-?[\d.]+|---):(-?[\d.]+|---)$} $line -> clock edge \
+      rise_min rise_max fall_min fall_max]} {
+      fail "unparsed $command line for [get_full_name $port]: $line"
+    }
+    lappend found [list $clock $edge $rise_min $rise_max $fall_min $fall_max]
+  }
+  return $found
+}
+
+set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+proc write_ports {out direction command clock_ports} {
+  foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [get_ports *]] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || [get_property $port direction] ne $direction} {
+      continue
+    }
+    set load 0
+    if {$direction eq "output"} {
+      set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+    }
+    set slew [get_property $port slew_max]
+    set times [edge_times $command $port]
+    if {[llength $times] == 0} {
+      puts $out [format "port\t%s\t%s\t-\t-\t%.4f\t%.4f\t-\t-\t-\t-" $name $direction $slew $load]
+    }
+    foreach entry $times {
+      lassign $entry clock edge rise_min rise_max fall_min fall_max
+      puts $out [format "port\t%s\t%s\t%s\t%s\t%.4f\t%.4f\t%s\t%s\t%s\t%s" $name $direction $clock $edge \
+        $slew $load $rise_min $rise_max $fall_min $fall_max]
+    }
+  }
+}
+write_ports $out input report_required $clock_ports
+
+# The views give their delays without derates, which the level above puts on
+# the view's arcs as on any cell's, while their constraints hold the derates
+# inside. Arrivals are therefore taken without derates.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+
+# clocks with their source port, period and the earliest and latest clock pin of
+# their registers and latches
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set source [get_full_name [lindex [get_property $clock sources] 0]]
+  set early {}
+  set late {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[clock_names $pin] ne $name || [get_property [$pin instance] is_macro]} {
+      continue
+    }
+    lappend early [get_property $pin arrival_min_rise]
+    lappend late [get_property $pin arrival_max_rise]
+  }
+  if {[llength $early] == 0} {
+    fail "no registers on clock $name"
+  }
+  puts $out [format "clock\t%s\t%s\t%.4f\t%.4f\t%.4f\t%.4f" $name $source [get_property $clock period] \
+    [get_property [get_ports $source] slew_max] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+
+  # blocks add their own clock tree, which their views give against the slew at their pin
+  foreach pin [get_pins -of_objects [get_cells * -filter "is_macro"] -filter "direction == input"] {
+    set cell [$pin instance]
+    if {[clock_names $pin] ne $name} {
+      continue
+    }
+    puts $out [format "block\t%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%.4f" $name [get_full_name $pin] \
+      [get_property $cell ref_name] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
+      [get_property $pin slew_min_rise] [get_property $pin slew_max_rise]]
+  }
+}
+
+write_ports $out output report_arrival $clock_ports
+puts $out "end"
+close $out
+puts "port timing of $design at $corner written to $output"

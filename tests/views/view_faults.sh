@@ -1,0 +1,77 @@
+#!/bin/sh
+# The view check must fail on a shifted arc, a missing port or arc, an unparsed
+# line, a missing view and a port timing table that was cut short, each with its
+# message.
+set -eu
+
+view=$1
+timing=$2
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+test -s "$view" && test -s "$timing" || { echo "view faults: $view or $timing missing"; exit 1; }
+
+# setup of key_a[0], rising data, 5 ps later at every slew
+awk 'index($0, "pin(\"key_a[0]\")") { pin = 1 }
+  pin && /timing_type : setup_rising/ { setup = 1 }
+  setup && /rise_constraint/ { table = 1 }
+  table && /values\(/ { shift = 1 }
+  shift {
+    rest = $0; out = ""
+    while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) {
+      out = out substr(rest, 1, RSTART - 1) sprintf("%.2f", substr(rest, RSTART, RLENGTH) + 5)
+      rest = substr(rest, RSTART + RLENGTH)
+    }
+    $0 = out rest
+    if ($0 ~ /\);/) { shift = 0; table = 0; setup = 0; pin = 0 }
+  }
+  { print }' "$view" > "$scratch/shifted.lib"
+
+# match_hit left out
+awk 'index($0, "pin(\"match_hit\")") { skip = 1; depth = 0 }
+  skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next }
+  { print }' "$view" > "$scratch/missing_port.lib"
+
+# the hold arc of key_b[0] left out
+awk 'index($0, "pin(\"key_b[0]\")") { pin = 1 }
+  pin && !done && /timing\(\) \{/ { group = ""; depth = 0; held = 1 }
+  held {
+    group = group $0 "\n"; depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}")
+    if (depth == 0) { held = 0; if (group ~ /hold_rising/) done = 1; else printf "%s", group }
+    next
+  }
+  { print }' "$view" > "$scratch/missing_arc.lib"
+
+sed '0,/timing_type : hold_rising;/s//timing_type hold_rising/' "$view" > "$scratch/unparsed.lib"
+head -n -3 "$timing" > "$scratch/cut.tsv"
+
+for planted in shifted.lib missing_port.lib missing_arc.lib unparsed.lib; do
+  if cmp -s "$view" "$scratch/$planted"; then
+    echo "view fault $planted: not planted"
+    exit 1
+  fi
+done
+
+status=0
+expect() {
+  name=$1
+  message=$2
+  shift 2
+  if python3 scripts/check_views.py "$@" > "$scratch/$name.log" 2>&1; then
+    echo "view fault $name: not caught"
+    status=1
+  elif grep -qF "$message" "$scratch/$name.log"; then
+    echo "view fault $name: caught ($(grep -m1 -F "$message" "$scratch/$name.log"))"
+  else
+    echo "view fault $name: failed without \"$message\""
+    sed 's/^/  /' "$scratch/$name.log" | head -5
+    status=1
+  fi
+}
+
+expect shifted_arc "FAIL  key_a[0] setup_rising rise: view" "$scratch/shifted.lib" "$timing"
+expect missing_port "FAIL  match_hit: missing from the view" "$scratch/missing_port.lib" "$timing"
+expect missing_arc "FAIL  key_b[0] hold_rising to clk: 0 arcs in the view, one expected" "$scratch/missing_arc.lib" "$timing"
+expect unparsed_line "unparsed line: timing_type hold_rising" "$scratch/unparsed.lib" "$timing"
+expect missing_view "is missing or empty" "$scratch/absent.lib" "$timing"
+expect cut_timing "cut short, no end line" "$view" "$scratch/cut.tsv"
+exit $status
