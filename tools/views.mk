@@ -81,7 +81,7 @@ $(TOP_HANDOFF)/rmu.gds: $(TOP_BUILD)/final.gds
 $(TOP_HANDOFF)/rmu.v: $(TOP_BUILD)/final.v
 $(TILE_HANDOFF)/rmu_tile.gds $(TILE_HANDOFF)/rmu_tile.v $(TOP_HANDOFF)/rmu.gds $(TOP_HANDOFF)/rmu.v:
 	@mkdir -p $(@D)
-	ln -sfn $(abspath $<) $@
+	ln -sfn $$(realpath -s --relative-to=$(@D) $<) $@
 
 TILE_HANDOFF_VIEWS := $(TILE_HANDOFF)/rmu_tile.gds $(TILE_HANDOFF)/rmu_tile.v $(TILE_HANDOFF)/rmu_tile.lef \
   $(foreach role,$(VIEW_ROLES),$(TILE_HANDOFF)/rmu_tile_$(role).lib $(TILE_HANDOFF)/rmu_tile_$(role).spef) \
