@@ -10,8 +10,9 @@ EQUIV_LIB_NAMES := SEQ_%_SS_nldm_220123.lib INVBUF_%_SS_nldm_220122.lib.gz SIMPL
   AO_%_SS_nldm_211120.lib.gz OA_%_SS_nldm_211120.lib.gz
 EQUIV_LIBS := $(foreach flavor,RVT LVT SLVT,$(foreach name,$(EQUIV_LIB_NAMES),$(KIT_LIB_DIR)/asap7sc7p5t_$(subst %,$(flavor),$(name))))
 
-# The reference, the stages of synthesis and a copy of the final netlist without
-# the stitched scan outputs go one folder below the run folder, which eqcheck needs.
+# one equivalence run
+# eqcheck needs its inputs one folder below the run folder: the reference, the
+# synthesis stages and the final netlist without the stitched scan outputs.
 # $(1) level, $(2) top module, $(3) rtl, $(4) extra reference options, $(5) job options, $(6) wall budget in s
 define equiv_run
 	@test -f $(BUILD)/$(1)/$(EQUIV_STAGE).v || { echo "equiv: $(BUILD)/$(1)/$(EQUIV_STAGE).v missing"; exit 1; }

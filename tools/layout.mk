@@ -10,9 +10,9 @@ TOP_BUILD ?= build/top
 TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 TOP_SDC ?= constraints/rmu.sdc
 
-# The stages time and repair against the router's forecast of sign-off. At the
-# report hook the forecast's own figures and failing paths are written, and the
-# aim is then dropped so that the stage's reports read plain constraints.
+# the stages time and repair against the router's forecast of sign-off. The
+# report hook writes the forecast's figures and failing paths, then drops the aim
+# so that the stage's reports read plain constraints.
 PLACE_AIM ?= set_signoff_aim
 place_aim_reports = report_worst_slack -max -digits 1 > $(1)/reports/place_aim.rpt; \
   report_tns -max -digits 1 >> $(1)/reports/place_aim.rpt; \
@@ -43,13 +43,13 @@ $(TILE_BUILD)/place.odb: flow/tile/place.tcl flow/common/reports.tcl $(FLOW_COMM
 	$(call layout_run,flow/tile/place.tcl,$(TILE_ENV) \
 	  FLOW_HOOK_PLACE_CONSTRAINTS="$(PLACE_AIM)" FLOW_HOOK_PLACE_REPORTS="$(call place_aim_reports,$(TILE_BUILD))")
 
-# each corner's timing view in a session of its own, named by the corner's role
+# one timing view a session, named by the corner's role
 TILE_VIEW_ROLES ?= slow typical fast
 TILE_VIEWS := $(foreach role,$(TILE_VIEW_ROLES),$(TILE_BUILD)/rmu_tile_$(role).lib)
 view_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
-# The views come from the finished tile (tools/route.mk), so the top sees the
-# routed clock tree; TILE_VIEW_STAGE=place gives early views for floorplanning.
+# the views come from the finished tile, so that the top sees the routed clock
+# tree. TILE_VIEW_STAGE=place gives early views for floorplanning.
 TILE_VIEW_STAGE ?= final
 $(TILE_BUILD)/rmu_tile_%.lib: flow/tile/views.tcl flow/common/timing.tcl $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb
 	$(call layout_run,flow/tile/views.tcl,$(TILE_ENV) VIEW_STAGE=$(TILE_VIEW_STAGE) FLOW_CORNER=$(call view_corner,$*),_$*)

@@ -1,15 +1,15 @@
 KLAYOUT ?= klayout
 
-# Each stage repairs against the router's forecast of sign-off and drops it
-# before its reports, so that these read plain constraints.
+# each stage repairs against the router's forecast of sign-off and drops it
+# before its reports, so that these read plain constraints
 ROUTE_AIM ?= set_signoff_aim
 route_hooks = FLOW_HOOK_$(1)_CONSTRAINTS="$(2)" FLOW_HOOK_$(1)_REPORTS="set_signoff_aim -off"
 
-# The top times by tables alone, as sign-off does, and leaves out the cures against
-# switching neighbours. With them, the default forecast padded hold at the header
-# inputs with about 2,900 buffers in the west strip, which then overflowed at global
-# route, and repair_design on global routes buffered 11,000 nets over or into the
-# tiles (RSZ-9972) for noise that no limit asks about.
+# the top times by tables alone, as sign-off does, without the cures against
+# switching neighbours. With them the default forecast padded hold at the header
+# inputs with about 2,900 buffers in the west strip, which then overflowed at
+# global route, and repair_design on global routes buffered 11,000 nets over or
+# into the tiles (RSZ-9972) for noise that no limit asks about.
 TOP_CTS_AIM ?= set_signoff_aim -plain
 TOP_ROUTE_AIM ?= set_signoff_aim -off; set_signoff_parts -noise_cures 0 -block_copies 0
 ROUTE_COMMON := flow/common/kit.tcl flow/common/corners.tcl flow/common/stage_reports.tcl
@@ -18,8 +18,8 @@ ROUTE_COMMON := flow/common/kit.tcl flow/common/corners.tcl flow/common/stage_re
 finish_checks = detailed_route -check_only -output_drc $(1)/reports/final_drc.rpt; \
   check_wiring > $(1)/reports/final_wiring.rpt
 
-# GDS: the DEF's wiring with the kit's layer map, cells from their own GDS; the
-# reader takes LEF paths from the DEF's folder, so they are given whole
+# GDS merge of the DEF's wiring and the cells' GDS
+# the reader takes LEF paths from the DEF's folder, so they are given whole
 KIT_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 KIT_GDS = $(foreach flavor,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 define gds_run

@@ -5,12 +5,12 @@ VIEW_THREADS ?= 2
 TILE_HANDOFF := $(VIEWS)/rmu_tile
 TOP_HANDOFF := $(VIEWS)/rmu
 
-# The databases keep the router's forecast of sign-off, which puts its own
-# factors on every delay; the views are written with plain constraints.
+# the databases keep the router's forecast of sign-off, which puts its factors on
+# every delay, so the views are written with plain constraints
 VIEW_HOOKS := FLOW_HOOK_VIEW_CONSTRAINTS="set_signoff_aim -off"
 
-# Parasitics of the views: the router's extraction (layout), or sign-off's own of
-# the same layout (signoff), which needs a sign-off run and gives views that
+# parasitics of the views, the router's extraction (layout) or sign-off's of the
+# same layout (signoff). Sign-off's needs a sign-off run and gives views that
 # agree with its timing. The hand-off SPEF is the one that the views read.
 VIEW_PARASITICS ?= layout
 ifeq ($(VIEW_PARASITICS),signoff)
@@ -25,8 +25,8 @@ else
 $(error VIEW_PARASITICS is layout or signoff, not $(VIEW_PARASITICS))
 endif
 
-# one session a view, log beside it; then the writer's stamp on the first line
-# gives way to the make target's
+# one session a view, log beside it
+# the writer's stamp on the first line gives way to the make target's
 define view_run
 	@mkdir -p $(dir $@)logs
 	@echo "views: $(1) -> $(dir $@)logs/$(2).log"
