@@ -16,8 +16,9 @@ SLOW_LIBS := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 .PHONY: all synth place function function-tile function-top early check check-floorplan check-routed pictures signoff clean FORCE
 all: place
 
-# a stamp whose date moves only when the content of its inputs does, so that a fresh
-# checkout over an old build folder redoes only the stages whose inputs changed
+# content stamp of a stage's inputs
+# its date moves only when the content of the inputs changes, which keeps a fresh
+# checkout over an old build folder from redoing stages whose inputs are unchanged
 define content_stamp
 	@mkdir -p $(@D)
 	@{ md5sum $(1); echo '$(2)'; } > $@.new
@@ -41,7 +42,7 @@ include mk/views.mk
 
 synth: $(BUILD)/tile/synth.v $(BUILD)/top/synth.v
 
-# sign-off's checks of the RTL and its testbench, for each level
+# function checks of each level
 SIGNOFF_CORES ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function: function-tile function-top
@@ -50,26 +51,27 @@ function-tile:
 function-top:
 	signoff run signoff/rmu.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rmu.function
 
-# the function checks and the flow side by side, then what reads the routed levels
+# function checks beside the flow, then the checks of the routed levels
 check: function route
 	$(MAKE) check-routed early check-floorplan equiv check-scan check-reset
 
-# whole sign-off of each level, the tile first, then the project's own checks;
-# SIGNOFF_FLAGS takes --record or --release
+# whole sign-off, tile first
+# the hand-off views are written first because sign-off compares them with the
+# committed ones. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
-signoff: route
+signoff: route view-files
 	signoff run signoff/rmu_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/rmu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) metrics check-scan check-reset
 
-# small copies of the layout pictures for runs/ and the README
+# small layout pictures for the documents
 pictures: $(BUILD)/tile/place.png $(BUILD)/top/place.png $(BUILD)/tile/final.png $(BUILD)/top/final.png
 	convert $(BUILD)/tile/place.png -resize 200x -colors 64 runs/rmu_tile_place.png
 	convert $(BUILD)/top/place.png -resize 360x -colors 64 runs/rmu_place.png
 	convert $(BUILD)/tile/final.png -resize 200x -colors 64 runs/rmu_tile_final.png
 	convert $(BUILD)/top/final.png -resize 360x -colors 64 runs/rmu_final.png
 
-# the placed levels against the floorplan targets, and the check against planted faults
+# floorplan targets and planted faults
 check-floorplan: $(BUILD)/tile/place.odb $(BUILD)/top/place.odb
 	CHECK_LEVEL=tile CHECK_DEF=$(BUILD)/tile/place.def CHECK_SYNTH_CELLS=$(BUILD)/tile/cells.txt CHECK_TOP_LAYER=M6 \
 	  $(OPENROAD) -python -exit scripts/check_floorplan.py
@@ -81,7 +83,7 @@ check-floorplan: $(BUILD)/tile/place.odb $(BUILD)/top/place.odb
 	@if python3 scripts/check_power_sources.py signoff/rmu.toml $(BUILD)/top/moved_source.toml > /dev/null; then \
 	  echo "power sources fault: not caught"; exit 1; else echo "power sources fault: caught"; fi
 
-# router violations, open wiring and negative slack of each routed level, unless pending
+# router violations, open wiring and slack, unless listed as pending
 check-routed: $(BUILD)/tile/final.odb $(BUILD)/top/final.odb
 	python3 scripts/check_routed.py $(BUILD)/tile/reports rmu_tile
 	python3 scripts/check_routed.py $(BUILD)/top/reports rmu

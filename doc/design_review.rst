@@ -1,7 +1,7 @@
 Nisida-RMU design review
 ========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. R1 to R11 were found in the first plan, R12 to R15 in a second reading of the corrected one, R16 to R20 in a reading of the redesigned power grid before it was built, and R21 by the testbench after the RTL freeze. Every case below held, and *Nisida-RMU plan* and *Nisida-RMU interface* carry the fix. The last column names the testbench run or the flow and sign-off run that shows it.
+*Nisida-RMU plan* was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. R1 to R11 were found in the first version of the plan, R12 to R15 in a second reading of the corrected one, R16 to R20 in a reading of the redesigned power grid before it was built, and R21 by the testbench on the frozen RTL. Each case below was confirmed, and *Nisida-RMU plan* and *Nisida-RMU interface* carry the fix. The last column names the testbench run or the flow and sign-off run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - R3. S1 and seven delay registers on the exact-match path paired the tile results of header n with the exact-match result of header n-1.
      - serious
      - S1 and six delay registers.
-     - ``test=workload`` and every other bench run, whose scoreboard pairs each result with its own header
+     - ``test=workload`` and every other bench run, whose scoreboard pairs each result with its header
    * - R4. Tile A at priority 1, tile B at 3 and the exact match at 4 all hit. Writing A to 5 between S7 and S8 made S7 choose A under the old mask and S8 the exact match under the new one, where the old answer is A and the new one B.
      - minor
      - S8 uses the beats mask delayed by one cycle.
@@ -38,7 +38,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - R7. With the registers about 530 ps after the ideal clock at the pin, an output register misses 370 ps of output delay and the inputs fail hold.
      - serious if counted from the ideal clock
      - No change to the tree. The specification's port delays count from the mean clock arrival at the unit's registers, which the neighbouring units match, and sign-off counts them the same way. The port registers are clocked at the mean.
-     - sign-off sdc and slack checks on port paths, skew report
+     - sign-off SDC and slack checks on port paths, skew report
    * - R8. The APB domain's chain shifted on ``pclk``, so a tester that clocks only ``clk`` left it still and full scan failed.
      - serious
      - A ``scan_mode`` input and a clock multiplexer give the APB domain ``clk`` in test. Every chain shifts on ``clk``, and the ``shift`` constraints define ``clk`` only.
@@ -75,23 +75,23 @@ The plan was reviewed against the requirements before design work began, by work
      - serious
      - The configuration takes the 312 VDD and 288 VSS points that the grid stage writes, and the floorplan check compares the two and is shown to fail on a moved point.
      - ``make check-floorplan``, top IR run
-   * - R17. The plan said the top's run takes each tile's current at its pins. In the first run of the new grid 4.9 of a tile's 7.5 mA on VDD entered through its middle M7 column, and single V6 arrays there carried up to 0.8 mA, against 32 uA in the largest M6 segment of the tile's own run. The analysis lumps a hardened block's power near its middle.
+   * - R17. *Nisida-RMU plan* said that the top's run takes each tile's current at its pins. In the first run of the new grid 4.9 of a tile's 7.5 mA on VDD entered through its middle M7 column, and single V6 arrays there carried up to 0.8 mA, against 32 uA in the largest M6 segment of the tile's run. The analysis lumps a hardened block's power near its middle.
      - minor
-     - The plan says so. The currents near the tiles are artefacts of that model, so the power record quotes the top's currents away from the tiles and the landing current from the tile's own run. The worst drop lies at a top cell, and adding the two levels' worst drops stays conservative.
+     - The plan now states the model. The currents near the tiles are artefacts of it, and *Static drop of the top and the grid redesign* therefore quotes the top's currents away from the tiles and the landing current from the tile's run. The worst drop lies at a top cell, and adding the two levels' worst drops stays conservative.
      - top and tile IR runs
-   * - R18. The plan gave the V8 spacing rule as the reason for the M8 to M9 cut pitch of 0.114 um, but the kit's default via pitch of 0.097 um already leaves the 57 nm it asks for.
+   * - R18. *Nisida-RMU plan* gave the V8 spacing rule as the reason for the M8 to M9 cut pitch of 0.114 um, but the kit's default via pitch of 0.097 um already leaves the 57 nm it asks for.
      - minor
      - The plan gives the real reason, which is that the default arrays failed sign-off's GDS wire check, and states the 74 nm left. It also notes that the M7 to M8 default pitch leaves 46 nm against 45 nm.
      - top DRC and GDS checks
-   * - R19. The plan placed the M8 and M9 straps only under the bump rows and columns, quoted the 1 um spacing rule as the LEF's width table alone, gave M9 a maximum width that only M8 has in the LEF, and called M7 unchanged although its strap ends moved by up to 1.3 um.
+   * - R19. *Nisida-RMU plan* placed the M8 and M9 straps only under the bump rows and columns, quoted the 1 um spacing rule as the LEF's width table alone, gave M9 a maximum width that only M8 has in the LEF, and called M7 unchanged although its strap ends moved by up to 1.3 um.
      - minor
      - The plan describes a mesh over the whole core (54 VDD and 53 VSS straps a layer), both sources of the spacing rule, M9's width limit from the DRC deck, and the moved M7 ends, which the new routing covers.
      - top routing run
    * - R20. The 16 um pad has no stated shape or landing rule, and at a 50 um pitch it covers 10.2% of the Pad layer, where the LEF asks for 20% over 100 um windows. The feed model treats each pad as an ideal conductor along its three straps. With a round pad (4 of 24 points dropped) the drop rose from 0.95% to 0.98% on VDD, and with two points a strap to 1.09%.
      - minor
-     - The integration notes state a square pad landing by V9 only on the three M9 straps of its own net, and leave the Pad layer and its density to the package design. The drop sum keeps margin for both other feed models.
+     - *Nisida-RMU integration notes* state a square pad landing by V9 only on the three M9 straps of its net, and leave the Pad layer and its density to the package design. The drop sum keeps margin for both other feed models.
      - top IR run, integration notes
-   * - R21. A control-word write to tile 7, entry 3 (0x8070) was in flight when ``rst_n`` fell 11.3 ns after the pclk edge of its setup cycle. It ended with PSLVERR, and the entry then read valid 0 with the written action (0000d8be) where the old one (00010c1d) was expected. The core commits at the start of the access but raises its acknowledge only after the tile's read delay, and a core reset in that window cuts the acknowledge. *Nisida-RMU interface* had promised that such a write commits no entry.
+   * - R21. A control-word write to tile 7, entry 3 (0x8070) was in flight when ``rst_n`` fell 11.3 ns after the ``pclk`` edge of its setup cycle. It ended with PSLVERR, and the entry then read valid 0 with the written action (0x0000d8be) where the old one (0x00010c1d) was expected. The core commits at the start of the access but raises its acknowledge only after the tile's read delay, and a core reset in that window cuts the acknowledge. *Nisida-RMU interface* had promised that such a write commits no entry.
      - minor
      - The RTL is frozen, and the behaviour is harmless because the reset clears every ``valid`` bit, so no rule of the cut-off write can match. The interface now says that the entry's bounds and action read either their old or the staged values until it is written again. The testbench still checks ``valid`` and leaves those bounds and action unchecked until the entry is rewritten.
      - ``test=core_reset`` (24 cases of a control-word write cut by ``rst_n``)

@@ -1,12 +1,12 @@
 Nisida-RMU integration notes
 ============================
 
-Nisida-RMU is the range-match unit of one match-action stage. It is delivered as one hard block, ``rmu``, in ASAP7 for a 1.35 GHz core clock, holding eight placements of its hardened tile, ``rmu_tile``, and no memory macros. Each core cycle it takes a 1,024-bit packet header vector and the stage's exact-match result of the same header, and it returns one merged result exactly eight cycles after the header was accepted. Rules, crossbar selects, merge priorities and the default action are written over APB. The behaviour at the ports is specified in *Nisida-RMU interface*, and the structure, floorplan and budgets in *Nisida-RMU plan*.
+Nisida-RMU is the range-match unit of one match-action stage. It is delivered as one hard block, ``rmu``, in ASAP7 for a 1.35 GHz core clock, holding eight placements of its hardened tile, ``rmu_tile``, and no memory macros. Each core cycle it takes a 1,024-bit packet header vector and the stage's exact-match result of the same header, and it returns one merged result eight cycles after the header was accepted. Rules, crossbar selects, merge priorities and the default action are written over APB. The behaviour at the ports is specified in *Nisida-RMU interface*, and the structure, floorplan and budgets in *Nisida-RMU plan*.
 
 Outline and pins
 ----------------
 
-The die is a square of 272.160 um a side (74,071 um²), with the core inset by 1.08 um on every side. Routing inside the block uses M1 to M7. M8 and M9 carry power alone and cover the whole outline, so no chip signal can cross the block on those layers. The eight tiles stand in four columns and two rows, with a horizontal spine between the rows and a west strip along the full height of the west edge (*Nisida-RMU plan*, sections "Floorplan" and "Outline at RTL freeze"). The north row is placed R0 and the south row MX, which the DEF writes as N and FS, so every tile's signal pins face the spine.
+The die is a square of 272.160 um a side (74,071 um²), with the core inset by 1.08 um on each side. Routing inside the block uses M1 to M7. M8 and M9 carry power alone and cover the whole outline, so no chip signal can cross the block on those layers. The eight tiles stand in four columns and two rows, with a horizontal spine between the rows and a west strip along the full height of the west edge (*Nisida-RMU plan*, sections "Floorplan" and "Outline"). The north row is placed R0 and the south row MX, which the DEF writes as N and FS, and the signal pins of all tiles face the spine.
 
 Each tile outline is 49.896 um x 97.740 um. The placements are given at their lower-left corners:
 
@@ -23,7 +23,7 @@ Instance       x (um)       y (um)       Orientation
 ``u_tile7``    218.160      4.050        MX
 =============  ===========  ===========  ===========
 
-The spine runs from y = 101.79 um to 170.37 um, and its middle line lies at y = 136.08 um. Every signal pin sits on the west, east or south edge, and no pin sits on the north edge. Pins stand in slots 0.144 um apart, and a group of ports is separated from the next by a further 0.432 um. The layer alternates from slot to slot between the two layers of its edge. On the west and east edges a pin that would meet an M6 strap of the top's own grid takes M4 instead. The exact pin shapes are those of the top's LEF view.
+The spine runs from y = 101.79 um to 170.37 um, and its middle line lies at y = 136.08 um. Every signal pin sits on the west, east or south edge, and no pin sits on the north edge. Pins stand in slots 0.144 um apart, and a group of ports is separated from the next by a further 0.432 um. The layer alternates from slot to slot between the two layers of its edge. On the west and east edges a pin that would meet an M6 strap of the top-level grid takes M4 instead. The pin shapes are given by the top's LEF view.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ Clock      ``func``               ``shift``        Drives
 
 ``pclk`` is asynchronous to ``clk``. While ``scan_mode`` is high a clock multiplexer gives the APB domain ``clk`` instead, so ``pclk`` can stay idle through scan test. The constraints carry 22 ps of setup and 8 ps of hold uncertainty on both clocks and 5% on-chip variation.
 
-The tree of ``clk`` is a trunk along the spine, balanced to the clock pin at the middle of each tile's spine edge and to the top's own registers. The port registers are clocked at the mean arrival like every other register of the top. Port budgets are counted from the mean clock arrival at the unit's registers, so the neighbouring exact-match and action units of the stage must be clocked with the same insertion delay. That insertion is the mean clock arrival at the unit's registers, measured from the ``clk`` pin:
+The tree of ``clk`` is a trunk along the spine, balanced to the clock pin at the middle of each tile's spine edge and to the top-level registers. The port registers are clocked at the mean arrival like the other registers of the top. Port budgets are counted from the mean clock arrival at the unit's registers, so the neighbouring exact-match and action units of the stage must be clocked with the same insertion delay. That insertion is the mean clock arrival at the unit's registers, measured from the ``clk`` pin:
 
 =====================  =================================  =============
 Corner                 Mean clock arrival from ``clk``    Run
@@ -96,12 +96,12 @@ TT, 0.7 V              (figure from the release run) ps   release run
 FF                     (figure from the release run) ps   release run
 =====================  =================================  =============
 
-No recorded run gives the mean of the whole unit. Run metrics-1, the project's clock script on the layouts of runs signoff-tile-1 and signoff-top-1 with the top's parasitics extracted from its final DEF, found every flip-flop between 322.0 ps and 381.0 ps from the ``clk`` pin at the slow corner, a skew of 58.9 ps across the unit and 187.0 ps to 210.7 ps inside a tile. Run signoff-tile-1 gives a mean of 219.4 ps from the tile's own clock pin at SS. The specification's limits are 650 ps from the ``clk`` pin to any flip-flop and 120 ps of skew across the unit.
+No recorded run gives the mean of the whole unit. Run metrics-1, the project's clock script on the layouts of runs signoff-tile-1 and signoff-top-1 with the top's parasitics extracted from its final DEF, found all flip-flops between 322.0 ps and 381.0 ps from the ``clk`` pin at the slow corner, a skew of 58.9 ps across the unit and 187.0 ps to 210.7 ps inside a tile. Run signoff-tile-1 gives a mean of 219.4 ps from the tile's clock pin at SS. The specification's limits are 650 ps from the ``clk`` pin to any flip-flop and 120 ps of skew across the unit.
 
 Port budgets
 ------------
 
-Every port is constrained with a ``BUFx4_ASAP7_75t_R`` as its driver and a load of 10 fF. Budgets are the time outside the block, counted from the mean clock arrival at the unit's registers, with a minimum of 0 ps in every case. The functional budgets are the specification's. The project's sign-off configuration keeps them in ``shift``, where they are timed against ``clk``, and gives the scan ports the functional budgets of the header and result in ``func``.
+Every port is constrained with a ``BUFx4_ASAP7_75t_R`` as its driver and a load of 10 fF. Budgets are the time outside the block, counted from the mean clock arrival at the unit's registers, with a minimum of 0 ps. The functional budgets are the specification's. The project's sign-off configuration keeps them in ``shift``, where they are timed against ``clk``, and gives the scan ports the functional budgets of the header and result in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,7 @@ Every port is constrained with a ``BUFx4_ASAP7_75t_R`` as its driver and a load 
      - at most 740 ps to the first synchronizer stage, hold not checked
      - as ``func``
 
-Every output is driven by a register. The tile's own port budgets, which matter only inside the block, are given in *Nisida-RMU plan*, section "Port budgets of the tile".
+Every output is driven by a register. The port budgets of the tile, which matter only inside the block, are given in *Nisida-RMU plan*, section "Port budgets of the tile".
 
 Resets and readiness
 --------------------
@@ -181,16 +181,16 @@ A core reset clears the ``valid`` bit of every entry, returns the crossbar selec
 
 A header is accepted only in a cycle in which ``hdr_valid`` and ``hdr_ready`` are both high. A header presented while ``hdr_ready`` is low is not accepted and gives no result. ``em_hit`` and ``em_action`` are sampled in the cycle in which their header is accepted.
 
-The APB slave follows APB3 on ``pclk``. Every access has at least one wait state, and ``apb_pready`` is high for exactly one cycle at its end. The identification word (0x0000) and STATUS (0x0004) are served in the APB domain and complete in the second access cycle. Every other register lies in the core domain and is reached by a handshake between the two clocks, within 16 ``pclk`` cycles of the setup cycle while ``core_ready`` stays high. ``core_ready`` is bit 0 of STATUS. It is low while the core is in reset and for 64 ``clk`` cycles after, and reaches STATUS through a two-flop synchronizer, so software polls STATUS before its first rule write. An access to a core register that starts while ``core_ready`` is low, or is waiting when it falls, ends with PSLVERR and commits no entry. The register map and the rules for rule writes are in *Nisida-RMU interface*, sections "Register map", "Rule writes" and "APB access".
+The APB slave follows APB3 on ``pclk``. ID (0x0000) and STATUS (0x0004) are served in the APB domain, and all other registers lie in the core domain, where they are reached by a handshake between the two clocks. Software must poll ``core_ready`` (bit 0 of STATUS) before its first rule write, because an access to a core register that starts while ``core_ready`` is low ends with PSLVERR and has no effect. The access timing, the register map and the rules for rule writes are specified in *Nisida-RMU interface*, sections "APB access", "Register map" and "Rule writes".
 
 Scan test
 ---------
 
-Every flip-flop is a scan flip-flop, and every chain shifts on ``clk``. ``scan_mode`` is held high for the whole of scan test, which gives the APB domain ``clk``. ``scan_en`` high shifts the chains and low captures. It is also the test enable of every clock gate. The shift constraints leave ``scan_en`` free, so both shift and capture are timed at 10 ns, including the capture paths between the APB and core registers. In functional operation ``scan_mode`` and ``scan_en`` must be held low and ``scan_in`` is ignored. Each ``scan_out`` then follows the last register of its chain and carries nothing of use.
+Every flip-flop is a scan flip-flop, and every chain shifts on ``clk``. ``scan_mode`` is held high for the whole of scan test, which gives the APB domain ``clk``. ``scan_en`` high shifts the chains and low captures. It is also the test enable of each clock gate. The shift constraints leave ``scan_en`` free, so both shift and capture are timed at 10 ns, including the capture paths between the APB and core registers. In functional operation ``scan_mode`` and ``scan_en`` must be held low and ``scan_in`` is ignored. Each ``scan_out`` then follows the last register of its chain and carries nothing of use.
 
-The block has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k passes through chain k mod 2 of tile k/2 (rounded down), then through a lock-up latch on ``clk`` that is open while ``clk`` is low (``scan_lockup0`` to ``scan_lockup15``, each a ``DLLx1_ASAP7_75t_L``), and then through a segment of the top's own registers stitched by placement. The segment of chain 0 is the APB domain's registers, so ``scan_out[0]`` is driven from that domain. No chain ends on the first stage of a synchronizer. Each tile has two chains of its own.
+The block has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k passes through chain k mod 2 of tile k/2 (rounded down), then through a lock-up latch on ``clk`` that is open while ``clk`` is low (``scan_lockup0`` to ``scan_lockup15``, each a ``DLLx1_ASAP7_75t_L``), and then through a segment of the top-level registers stitched by placement. The segment of chain 0 is the APB domain's registers, so ``scan_out[0]`` is driven from that domain. No chain ends on the first stage of a synchronizer. Each tile has two internal chains.
 
-The lengths of the 16 chains are (figure from the release run), and those of the tile's two chains (figure from the release run). Each scan flip-flop passes its data on from its inverting output, so whether a chain inverts depends on its length and buffers. The order and the polarity of each chain are to be traced from the final netlist of the release. The project's scan shift simulation traces them and shifts a pattern through every chain of both levels with only ``clk`` toggling.
+The lengths of the 16 chains are (figure from the release run), and those of the tile's two chains (figure from the release run). Each scan flip-flop passes its data on from its inverting output, and whether a chain inverts therefore depends on its length and buffers. The order and the polarity of each chain are to be traced from the final netlist of the release. The project's scan shift simulation traces them and shifts a pattern through each chain of both levels with only ``clk`` toggling.
 
 Power
 -----
@@ -209,9 +209,9 @@ y / x (um)   36.08   86.08   136.08  186.08  236.08
 
 The top's grid stage writes the bump map to ``bumps.csv`` in the top's build folder, one bump a line under the header ``net,x_um,y_um,pad_um``: the net, the centre of the bump in um from the die's lower-left corner and the side of its pad in um. ``make bump-map`` draws it as ``bumps.png`` beside it, with the die outline, the tile outlines in grey, VDD pads in red and VSS pads in blue.
 
-M8 and M9 carry power alone over the whole core. ``VDD`` and ``VSS`` are pins on M9 in the top's LEF view. Straps of both nets pass under every pad, three of each, so the connection from a pad down to M9 must land on the three straps of the pad's own net only. The block draws no Pad layer. The pad, its V9 arrays and the Pad layer's density (at least 20% over 100 um windows in the kit's LEF, where a 16 um pad at a 50 um pitch covers 10.2%) belong to the package design. The block's IR runs feed each rail along the full length of its three straps under the pad, which is the model for a square pad landing on them. The widths, pitches and offsets of every layer of the top's and the tile's grids, and the via arrays between them, are given in *Nisida-RMU plan*, section "Power grid".
+M8 and M9 carry power alone over the whole core. ``VDD`` and ``VSS`` are pins on M9 in the top's LEF view. Straps of both nets pass under each pad, three of each, and the connection from a pad down to M9 must land only on the three straps of the pad's net. The block draws no Pad layer. The pad, its V9 arrays and the Pad layer's density (at least 20% over 100 um windows in the kit's LEF, where a 16 um pad at a 50 um pitch covers 10.2%) belong to the package design. The block's IR runs feed each rail along the full length of its three straps under the pad, which is the model for a square pad landing on them. The widths, pitches and offsets of each layer of both grids, and the via arrays between them, are given in *Nisida-RMU plan*, section "Power grid".
 
-The specification's limit of 3% static drop per rail at 1.25 times the peak workload's power is 2.4% at the workload's own power, shared as 0.5% inside a tile and 1.9% from the bumps to the tile pins. The block's IR runs hold each rail at its supply at the feed points under its own pads and are made at the typical corner (0.7 V), so the drop in the package and in the bumps themselves is outside these figures.
+The static drop limit and its shares between the tile and the top are derived in *Nisida-RMU plan*, section "Power grid". The block's IR runs hold each rail at its supply at the feed points under the pads of its net and are made at the typical corner (0.7 V). The drop in the package and in the bumps is therefore outside these figures.
 
 Hand-off views
 --------------
@@ -244,9 +244,9 @@ Hand-off views
      - ``func`` and ``shift``
      - ``func`` and ``shift``
 
-The corners are SS (0.63 V, 100 C) for slow, TT (0.7 V) for typical and the kit's FF for fast. Each Liberty view is written in a session of its own for one corner, from the level's constraints without the driving cell on the inputs, because the reader's own driver would otherwise be counted a second time on every input arc. The tile's timing views are written from its routed database, so they carry its clock tree. The top's are written with each tile read through the tile's own view of the same corner. The delay arcs and clock tree paths of a view carry no derate, which the reader applies to them as to any cell, while its setup and hold constraints hold the derates of the block's own paths.
+The corners are SS (0.63 V, 100 C) for slow, TT (0.7 V) for typical and the kit's FF for fast. Each Liberty view is written in a separate session for one corner, from the level's constraints without the driving cell on the inputs, because the reader's driver would otherwise be counted a second time on each input arc. The tile's timing views are written from its routed database and therefore carry its clock tree. The top's are written with each tile read through the tile's view of the same corner. The delay arcs and clock tree paths of a view carry no derate, which the reader applies to them as to any cell, while its setup and hold constraints hold the derates of the paths inside the block.
 
-The Liberty view and the SPEF of a corner come from one session, so the SPEF is the one that the view was read with. By default it is the router's extraction. With ``VIEW_PARASITICS=signoff`` the views are written on sign-off's own extraction instead, which needs a sign-off run of the same layout and is refused for any other. ``make check-views`` holds every Liberty view to the level's own timing at its ports (OpenSTA on the netlist, that SPEF and the constraints of ``func``) within 1% or 0.5 ps, whichever is larger.
+The Liberty view and the SPEF of a corner come from one session, and the SPEF is the one that the view was read with. By default it is the router's extraction. With ``VIEW_PARASITICS=signoff`` the views are written on sign-off's extraction instead, which needs a sign-off run of the same layout and is refused for any other. ``make check-views`` compares each Liberty view with the level's timing at its ports (OpenSTA on the netlist, that SPEF and the constraints of ``func``) within 1% or 0.5 ps, whichever is larger.
 
 The views serve as follows:
 
@@ -260,8 +260,8 @@ Known limits and open items
 
 This is the state at the time of writing, and it is to be updated from the release run.
 
-The block is not signed off. The tile passed its whole sign-off (run signoff-tile-1). The top's first whole run (signoff-top-1) failed on static drop on VDD, 2.39% of the supply against the top's 1.9% share, worst at a clock buffer at the west end of the spine. Summed over both levels at 1.25 times the workload's power this is 3.28% on VDD against the specification's 3% (runs signoff-tile-ir and signoff-top-1), and VSS passes. The grid described in *Nisida-RMU plan*, section "Power grid", replaces the one of that run, and its drop on VDD is (figure from the release run). Run signoff-top-1 was also made without recording its figures, so the top has no recorded sign-off figures yet.
+The block is not signed off. The tile passed its whole sign-off (run signoff-tile-1). The top's first whole run (signoff-top-1) failed on static drop on VDD, 2.39% of the supply against the top's share, worst at a clock buffer at the west end of the spine. Summed over both levels at 1.25 times the workload's power this is 3.28% on VDD against the specification's 3% (runs signoff-tile-ir and signoff-top-1), and VSS passes. The grid described in *Nisida-RMU plan*, section "Power grid", replaces the one of that run, and its drop on VDD is (figure from the release run). Run signoff-top-1 was also made without recording its figures, and the top has no recorded sign-off figures yet.
 
-The top's Liberty views differ from OpenSTA's timing of the top by up to 5.8 ps (slow), 4.1 ps (typical) and 3.2 ps (fast) in the hold constraints, and in one setup constraint at the typical corner, of the APB inputs ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and ``apb_pwdata``. The router's timer, which writes the views, reads the early delay of some of the kit's AOI22 cells on these paths faster than OpenSTA does, by 4.2 ps at one AOI22x1 (A2 to Y, falling) with the same input slew and load. Every other figure of both levels agrees within the tolerance above. Views written on the router's extraction differ from OpenSTA's timing on sign-off's own extraction by up to 6.4 ps at the tile's ports (slow corner), and views written with ``VIEW_PARASITICS=signoff`` agree with it within 0.9 ps, so views for release are written that way.
+The top's Liberty views differ from OpenSTA's timing of the top by up to 5.8 ps (slow), 4.1 ps (typical) and 3.2 ps (fast) in the hold constraints, and in one setup constraint at the typical corner, of the APB inputs ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and ``apb_pwdata``. The router's timer, which writes the views, reads the early delay of some of the kit's AOI22 cells on these paths faster than OpenSTA does, by 4.2 ps at one AOI22x1 (A2 to Y, falling) with the same input slew and load. All other figures of both levels agree within the tolerance above. Views written on the router's extraction differ from OpenSTA's timing on sign-off's extraction by up to 6.4 ps at the tile's ports (slow corner), and views written with ``VIEW_PARASITICS=signoff`` agree with it within 0.9 ps. Views for release are therefore written with sign-off's extraction.
 
 The DRC of both levels reports markers only in rules that stock ASAP7 blocks also break (28,835 at the tile in run signoff-tile-1, 149,198 in 12 rules at the top in run signoff-top-1). Electromigration is not judged, because the kit gives no current-density rule. The figures left open in these notes (the mean clock arrival at each corner, the chain lengths and the drop of the present grid) come from the release run.

@@ -1,9 +1,9 @@
 Nisida-RMU interface
 ====================
 
-Nisida-RMU is the range-match unit of one match-action stage. Each core cycle it takes a 1,024-bit packet header vector and the stage's exact-match result, looks two configured 32-bit key fields up in each of eight tiles of range rules, and returns one merged result exactly eight cycles later. Rules, crossbar selects, merge priorities and the default action are written over APB. This document gives what is seen at the ports and registers of the top level, ``rmu``, and of its tile, ``rmu_tile``.
+Nisida-RMU is the range-match unit of one match-action stage. Each core cycle it takes a 1,024-bit packet header vector and the stage's exact-match result, looks two configured 32-bit key fields up in each of eight tiles of range rules, and returns one merged result eight cycles later. Rules, crossbar selects, merge priorities and the default action are written over APB. This document gives what is seen at the ports and registers of the top level, ``rmu``, and of its tile, ``rmu_tile``.
 
-``ENTRIES`` is the number of rule entries in each tile. It is the tile's only parameter and is given in the plan together with the cell count that set it. All figures below that depend on it are written in terms of it.
+``ENTRIES`` is the number of rule entries in each tile. It is the only parameter of the tile, and its value is given in *Nisida-RMU plan*, section "Sizing". All figures below that depend on it are written in terms of it.
 
 Ports of ``rmu``
 ----------------
@@ -44,14 +44,14 @@ Every output is driven by a register. In functional operation ``scan_mode`` and 
 Lookup
 ------
 
-A header is accepted in a cycle in which ``hdr_valid`` and ``hdr_ready`` are both high. A header accepted in cycle n gives exactly one result, with ``res_valid`` high in cycle n+8. A cycle in which no header is accepted gives ``res_valid`` low eight cycles later. One header can be accepted in every cycle. Whenever ``res_valid`` is low, ``res_hit``, ``res_action``, ``res_source`` and ``res_entry`` are zero.
+A header is accepted in a cycle in which ``hdr_valid`` and ``hdr_ready`` are both high. A header accepted in cycle n gives one result, with ``res_valid`` high in cycle n+8. A cycle in which no header is accepted gives ``res_valid`` low eight cycles later. One header can be accepted in each cycle. Whenever ``res_valid`` is low, ``res_hit``, ``res_action``, ``res_source`` and ``res_entry`` are zero.
 
 For each tile t (0 to 7) the crossbar selects key A from container ``XSEL[2t]`` and key B from container ``XSEL[2t+1]`` of the header. Entry e of tile t matches the header when the entry is valid and
 
 * ``LO_A <= key A <= HI_A`` and
 * ``LO_B <= key B <= HI_B``,
 
-with all compares unsigned and inclusive. An entry with a low bound above its high bound never matches. Tile t hits when any of its entries matches, and its winner is the lowest matching entry index, with that entry's action pointer.
+with all compares unsigned and inclusive. An entry with a low bound above its high bound does not match. Tile t hits when any of its entries matches, and its winner is the lowest matching entry index, with that entry's action pointer.
 
 The merge has nine sources: source 0 is the exact match (``em_hit`` and ``em_action``), and source t+1 is tile t. Each source s has a 4-bit priority ``PRIO[s]``. Among the sources that hit, the one with the lowest priority value wins, and of equal values the lowest source number wins. The result is then:
 
@@ -68,7 +68,7 @@ no source hits         0                   ``DEFAULT_ACTION``          0
 Register map
 ------------
 
-Addresses are byte addresses on ``apb_paddr``. Every register is 32 bits wide. Bits that a register does not hold read as 0 and are ignored on a write.
+Addresses are byte addresses on ``apb_paddr``. All registers are 32 bits wide. Bits that a register does not hold read as 0 and are ignored on a write.
 
 =================================  ========  ======  ===========================  ===================================================
 Address                            Name      Access  Reset                        Contents
@@ -94,36 +94,36 @@ w      Word         Contents
 4      ``CTRL``     bit 31 ``valid``, bits 19 to 0 action pointer
 =====  ===========  ==========================================================
 
-Every other address is unmapped. An access to an unmapped address, a write to a read-only register or to the staging window, and any access with ``apb_paddr`` bits 1 to 0 not zero end with PSLVERR and have no effect.
+All other addresses are unmapped. An access to an unmapped address, a write to a read-only register or to the staging window, and any access with ``apb_paddr`` bits 1 to 0 not zero end with PSLVERR and have no effect.
 
 Rule writes
 -----------
 
-Each tile has one staging register of five words. A write to word 0 to 3 of any entry of tile t loads staging word w of tile t and changes no entry. A write to ``CTRL`` of entry e of tile t loads staging word 4 and commits all five staging words to entry e. A commit writes whatever is staged, so software restages all four bounds before each commit. A commit with ``valid`` clear deletes the entry.
+Each tile has one staging register of five words. A write to word 0 to 3 of any entry of tile t loads staging word w of tile t and changes no entry. A write to ``CTRL`` of entry e of tile t loads staging word 4 and commits all five staging words to entry e. A commit writes whatever is staged, and software must therefore restage all four bounds before each commit. A commit with ``valid`` clear deletes the entry.
 
 A read of word 0 to 3 of an entry returns its committed bound, and a read of ``CTRL`` returns its committed ``valid`` and action pointer. A read of the staging window returns the staged word, with word 4 in the layout of ``CTRL``. Bounds, action pointers and staging words are not reset, so they read as undefined until first written. ``valid`` is cleared by the core reset.
 
-A commit is atomic for lookups. Every result is the lookup of its header in the table before the commit or in the table after it, never a mix of the two, and once one header sees the new entry every later header does. A header accepted before the setup phase of the committing write sees the old entry, and a header accepted after the cycle in which ``apb_pready`` ends that write sees the new one. In between the order is free.
+A commit is atomic for lookups. Each result is the lookup of its header in the table before the commit or in the table after it, not a mix of the two, and once one header sees the new entry all later headers do. A header accepted before the setup phase of the committing write sees the old entry, and a header accepted after the cycle in which ``apb_pready`` ends that write sees the new one. In between the order is free.
 
-The same rule holds for a write to ``XSEL``, ``PRIO`` or ``DEFAULT``: each header is looked up under one setting of each key select, merged under one setting of all nine priorities, and given one default action, the old or the new, with the window above. A header's two keys of one tile are selected by separate registers, so writes to both are two changes.
+The same rule, with the same window, holds for a write to ``XSEL``, ``PRIO`` or ``DEFAULT``. Each header is looked up under one setting of each key select, merged under one setting of all nine priorities and given one default action, the old or the new. A header's two keys of one tile are selected by separate registers, so writes to both are two changes.
 
 APB access
 ----------
 
-The APB slave follows APB3. An access has a setup cycle (``apb_psel`` high, ``apb_penable`` low) and then access cycles (both high) until the slave raises ``apb_pready``. Every access has at least one wait state. ``apb_pready`` is high for exactly one cycle at the end of each access, with ``apb_pslverr`` and, on a read, ``apb_prdata``. A read that ends with PSLVERR returns 0. In every other cycle ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low.
+The APB slave follows APB3. An access has a setup cycle (``apb_psel`` high, ``apb_penable`` low) and then access cycles (both high) until the slave raises ``apb_pready``. Each access has at least one wait state. ``apb_pready`` is high for one cycle at the end of each access, with ``apb_pslverr`` and, on a read, ``apb_prdata``. A read that ends with PSLVERR returns 0. In all other cycles ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low.
 
-ID and STATUS are served in the APB domain and complete in the second access cycle. Every other access is handed to the core domain by a four-phase request and acknowledge and completes after both synchronizers and the core's processing, within 16 ``pclk`` cycles of the setup cycle while ``core_ready`` stays high. Accesses are handled one at a time and take effect in the order in which they complete.
+ID and STATUS are served in the APB domain and complete in the second access cycle. All other accesses are handed to the core domain by a four-phase request and acknowledge and completes after both synchronizers and the core's processing, within 16 ``pclk`` cycles of the setup cycle while ``core_ready`` stays high. Accesses are handled one at a time and take effect in the order in which they complete.
 
-``core_ready`` is low while the core domain is in reset and for 64 ``clk`` cycles after its reset ends, and it reaches STATUS through a two-flop synchronizer. An access to a core register that starts while STATUS reads 0 ends with PSLVERR and no effect. An access that is waiting when STATUS falls ends with PSLVERR, and a write that ended so may have loaded a staging word. A control-word write that was waiting when the core reset began may also have committed its entry before the reset cleared every ``valid`` bit. After the reset that entry is invalid like every other, and its bounds and action read either their old values or the staged ones until the entry is written again.
+``core_ready`` is low while the core domain is in reset and for 64 ``clk`` cycles after its reset ends, and it reaches STATUS through a two-flop synchronizer. An access to a core register that starts while STATUS reads 0 ends with PSLVERR and no effect. An access that is waiting when STATUS falls ends with PSLVERR, and a write that ended so may have loaded a staging word. A control-word write that was waiting when the core reset began may also have committed its entry before the reset cleared the ``valid`` bits. After the reset that entry is invalid like all others, and its bounds and action read either their old values or the staged ones until the entry is written again.
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous at the pins. Each passes a two-flop synchronizer in its own domain and is then distributed as a synchronous reset, so its release is seen two to four cycles after the pin rises.
+``rst_n`` and ``presetn`` are asynchronous at the pins. Each passes a two-flop synchronizer in its domain and is then distributed as a synchronous reset. Its release is therefore seen two to four cycles after the pin rises.
 
-A core reset (``rst_n`` alone) clears every entry's ``valid``, sets ``XSEL``, ``PRIO`` and ``DEFAULT`` to their reset values and empties the lookup pipeline. Results of headers accepted in the eight cycles before the reset reaches the core may be lost. ``hdr_ready`` is low while the header pipeline is in reset and rises in the first cycle in which a header can be accepted, from two to four ``clk`` cycles after ``rst_n`` rises. A header in that cycle is accepted and gives its result. The APB domain goes on serving ID and STATUS, and ends core accesses with PSLVERR until ``core_ready`` is high again. The core accepts a request only when its rising edge is seen while ``core_ready`` is high, so a request raised before or during its reset is ignored until it falls.
+A core reset (``rst_n`` alone) clears the ``valid`` bit of each entry, sets ``XSEL``, ``PRIO`` and ``DEFAULT`` to their reset values and empties the lookup pipeline. Results of headers accepted in the eight cycles before the reset reaches the core may be lost. ``hdr_ready`` is low while the header pipeline is in reset and rises in the first cycle in which a header can be accepted, from two to four ``clk`` cycles after ``rst_n`` rises. A header in that cycle is accepted and gives its result. The APB domain goes on serving ID and STATUS, and ends core accesses with PSLVERR until ``core_ready`` is high again. The core accepts a request only when its rising edge is seen while ``core_ready`` is high, and a request raised before or during its reset is therefore ignored until it falls.
 
-An APB reset (``presetn`` alone) returns the slave to idle and leaves tables, selects, priorities and lookups unchanged. A core access in progress when it comes may or may not take effect, and no acknowledge of it is ever taken for a later access. The master holds ``apb_psel`` and ``apb_penable`` low while ``presetn`` is low, as APB requires. While ``presetn`` is low and for 16 ``pclk`` cycles after its synchronized release, ``apb_pready`` stays low, and an access is completed only in its own access phase, so an access cut off by the reset is never completed in a later one. An access may start in the first cycle after ``presetn`` rises; it waits and then completes normally.
+An APB reset (``presetn`` alone) returns the slave to idle and leaves tables, selects, priorities and lookups unchanged. A core access in progress when it comes may or may not take effect, and no acknowledge of it is taken for a later access. The master holds ``apb_psel`` and ``apb_penable`` low while ``presetn`` is low, as APB requires. While ``presetn`` is low and for 16 ``pclk`` cycles after its synchronized release, ``apb_pready`` stays low, and an access is completed only in its access phase. An access cut off by the reset is therefore not completed in a later one. An access may start in the first cycle after ``presetn`` rises, and it waits and then completes normally.
 
 With both resets applied together, the unit comes up as after each alone. After reset no output is unknown.
 
@@ -154,4 +154,4 @@ Port                Dir    Width  Description
 
 Keys presented in cycle n give ``match_*`` in cycle n+4. When ``match_valid`` is low the other ``match_*`` outputs are zero, and on a miss ``match_entry`` and ``match_action`` are zero.
 
-``cfg_addr`` bit 9 selects the staging window, bits 8 to 3 the entry and bits 2 to 0 the word. The tile registers ``cfg_*`` at its pins. A write presented in cycle n loads its staging word at the end of cycle n+1; a commit presented in cycle n gives the entry its bounds and ``valid`` at the end of cycle n+1 and its action one edge later. A read presented in cycle n gives its data on ``cfg_rdata`` in cycle n+2. In every other cycle ``cfg_rdata`` is zero. Only mapped addresses are presented, and at most one of ``cfg_write`` and ``cfg_read`` is high.
+``cfg_addr`` bit 9 selects the staging window, bits 8 to 3 the entry and bits 2 to 0 the word. The tile registers ``cfg_*`` at its pins. A write presented in cycle n loads its staging word at the end of cycle n+1. A commit presented in cycle n gives the entry its bounds and ``valid`` at the end of cycle n+1 and its action one edge later. A read presented in cycle n gives its data on ``cfg_rdata`` in cycle n+2. In all other cycles ``cfg_rdata`` is zero. Only mapped addresses are presented, and at most one of ``cfg_write`` and ``cfg_read`` is high.

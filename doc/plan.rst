@@ -3,7 +3,7 @@ Nisida-RMU plan
 
 Nisida-RMU is the range-match unit of one match-action stage of a 12.8 Tb/s switch, built in ASAP7 for a 1.35 GHz core clock. In each cycle it takes one 1,024-bit packet header vector (32 containers of 32 bits) and the stage's exact-match result. A crossbar at the top selects two 32-bit key fields for each of eight tiles. Each tile compares both keys against ``ENTRIES`` range entries and returns the lowest matching entry with its action pointer. The top merges the eight tile results with the exact-match result by configured priority and returns one result eight cycles after the header was accepted. Rules, crossbar selects, priorities and the default action are written over APB.
 
-The unit takes one header in every cycle, which is 1.35 billion lookups a second. It contains no memory macros. The rule bounds are compare operands read in every cycle, so they are held in flip-flops behind clock gates that open only when an entry is committed.
+The unit takes one header a cycle, which is 1.35 billion lookups a second. It contains no memory macros. Because the rule bounds are compare operands read in every cycle, they are held in flip-flops behind clock gates that open only when an entry is committed.
 
 Ports, registers and the behaviour seen at them, resets included, are specified in *Nisida-RMU interface*. This document gives the structure, floorplan, clocking, power grid and budgets that the implementation follows.
 
@@ -13,7 +13,7 @@ Levels, clocks and modes
 =========================  ==================================================================
 Item                       Value
 =========================  ==================================================================
-Top level                  ``rmu``, the top's own logic and eight tile placements
+Top level                  ``rmu``, the top-level logic and eight tile placements
 Tile, hardened             ``rmu_tile``, instances ``u_tile0`` to ``u_tile7``
 Sizing parameter           ``ENTRIES`` of ``rmu_tile``, planned 32, accepted range 20 to 36
 Core clock                 ``clk``, 740.7 ps (1.35 GHz)
@@ -29,7 +29,7 @@ func     0                0                ``clk`` at 740.7 ps, ``pclk`` at 4 ns
 shift    1                free             ``clk`` at 10 ns (100 MHz), also on the APB domain
 =======  ===============  ===============  ==============================================
 
-``scan_mode`` is set by case analysis in both modes, so the clock multiplexer of the APB domain never appears as a live clock mux. ``scan_en`` is set to 0 in ``func`` and left free in ``shift``, so the shift constraints time both the shift paths and the capture cycle (see Test).
+``scan_mode`` is set by case analysis in both modes, which keeps the clock multiplexer of the APB domain from being timed as a live multiplexer. ``scan_en`` is set to 0 in ``func`` and left free in ``shift``, where the constraints time both the shift paths and the capture cycle (see Test).
 
 Every flip-flop has a synchronous reset or none. Clock gates, the clock multiplexer and the synchronizers are instantiated through wrappers.
 
@@ -49,9 +49,9 @@ S7     spine, at each tile column                  column merge of the north and
 S8     east end of the spine                       final merge with the exact match, output registers
 =====  ==========================================  ===================================================
 
-A header accepted in cycle n gives its result on ``res_*`` in cycle n+8. The eight cycles include both port registers. The specification allows at most nine, so one cycle is held in reserve. It is spent only on a stage that placed timing shows cannot be closed by restructuring its logic, and would then be added to the RTL and to *Nisida-RMU interface* together. Every stage is one cycle from register to register, with no multicycle path.
+A header accepted in cycle n gives its result on ``res_*`` in cycle n+8. The eight cycles include both port registers. The specification allows at most nine, which leaves one cycle in reserve. It is spent only on a stage that placed timing shows cannot be closed by restructuring its logic, and would then be added to the RTL and to *Nisida-RMU interface* together. Each stage is one cycle from register to register, with no multicycle path.
 
-S2 drives the tile pins directly, with no separate transport stage. Inside the tile, keys at the pins in cycle n give ``match_*`` in cycle n+4. The exact-match result is carried from its S1 register through six delay registers beside the spine and meets the tile results of its own header at S8. S7 and S8 are one-hot priority selects driven by a registered nine-by-nine mask of which source beats which, and S8 uses a copy of that mask delayed by one cycle so that a header is merged under one priority setting.
+S2 drives the tile pins directly, with no separate transport stage. Inside the tile, keys at the pins in cycle n give ``match_*`` in cycle n+4. The exact-match result is carried from its S1 register through six delay registers beside the spine and meets the tile results of the same header at S8. S7 and S8 are one-hot priority selects driven by a registered nine-by-nine mask of which source beats which, and S8 uses a copy of that mask delayed by one cycle so that a header is merged under one priority setting.
 
 Stage budget
 ------------
@@ -74,7 +74,7 @@ The compare (S3 to S4) and the two encode stages are the tightest. At S3 to S4 e
 Sizing
 ------
 
-An entry holds ``lo_a``, ``hi_a``, ``lo_b`` and ``hi_b`` (32 bits each), ``valid`` and a 20-bit action pointer, 149 bits in all, and the compare stage holds 4 x ``ENTRIES`` 32-bit comparators. The plan takes 35,000 cells for each tile and 25,000 for the top's own logic, most of it the crossbar, which makes 8 x 35,000 + 25,000 = 305,000 placed cells. The sign-off configurations accept up to twice these counts (70,000 and 50,000).
+An entry holds ``lo_a``, ``hi_a``, ``lo_b`` and ``hi_b`` (32 bits each), ``valid`` and a 20-bit action pointer, 149 bits in all, and the compare stage holds 4 x ``ENTRIES`` 32-bit comparators. Each tile is planned at 35,000 cells and the top-level logic at 25,000, most of it the crossbar, which makes 8 x 35,000 + 25,000 = 305,000 placed cells. The sign-off configurations accept up to twice these counts (70,000 and 50,000).
 
 ``ENTRIES`` is set from the first synthesis. The tile is first synthesized at ``ENTRIES`` = 32 with its hierarchy kept. The count of one entry N_e (its registers, comparators and share of the encode) is read from that report, and the rest of the tile is N_0 = N(32) - 32 N_e. ``ENTRIES`` is then the whole number from 20 to 36 for which N_0 + ``ENTRIES`` x N_e is nearest 35,000, and the tile is synthesized again at that value. If the count at 36 is still below 35,000, or the count at 20 still above it, the planned size in this section is corrected to the synthesized one and no logic is added or removed to reach it.
 
@@ -83,7 +83,7 @@ The tile core follows from the synthesized cell area A (tap cells included) at t
    core area = A / 0.68
    W = sqrt(core area / 2),  H = 2 W
 
-W is rounded to whole sites (0.054 um) and H to whole rows (0.27 um). The planned outline assumes about 0.122 um² a cell, so 35,000 cells give A = 4,270 um², a core area of 6,280 um² and W = 56 um, H = 112 um (415 rows). Registers alone take a large part of this. The entry store has 32 x 149 = 4,768 flip-flops and the staging, pin, pipeline and read registers about 460 more, which at 0.36 um² a scan flip-flop (SDFHx1) is about 1,900 um². The outline is taken from the synthesized area, not from the cell count.
+W is rounded to whole sites (0.054 um) and H to whole rows (0.27 um). The planned outline assumes about 0.122 um² a cell, and 35,000 cells then give A = 4,270 um², a core area of 6,280 um² and W = 56 um, H = 112 um (415 rows). Registers alone take a large part of this. The entry store has 32 x 149 = 4,768 flip-flops and the staging, pin, pipeline and read registers about 460 more, which at 0.36 um² a scan flip-flop (SDFHx1) is about 1,900 um². The outline is taken from the synthesized area, not from the cell count.
 
 =============================  ===============  ========================
 Figure                         Planned          First synthesis
@@ -94,11 +94,11 @@ cell area of one tile          4,270 um²        3,073.9 um²
 tile core area at 68%          6,280 um²        4,562.6 um² (taps in)
 tile core W x H                56 um x 112 um   47.736 um x 95.580 um
 tile outline W x H                              49.896 um x 97.740 um
-cells of the top's own logic   25,000           14,103
+cells of the top-level logic   25,000           14,103
 cells of the unit              305,000          145,983
 =============================  ===============  ========================
 
-The first synthesis (recorded in runs/sizing.rst) gave about 478 cells an entry, so the planned 35,000 cells would need about 75 entries. ``ENTRIES`` is therefore 36, the top of its accepted range, and the planned size is corrected to the synthesized one: 16,485 cells a tile and 14,103 of the top's own, 145,983 for the unit before scan, clock trees and repair. No logic was added to reach the estimate. The outline above is the one that the starting utilization gives for this netlist, with the tap cells counted. The scan flip-flops, which are larger than the plain ones, are swapped in after the floorplan, so the placed tile stands at about 80%.
+The first synthesis (*First synthesis and the setting of ENTRIES*) gave about 478 cells an entry, and the planned 35,000 cells would have needed about 75 entries. ``ENTRIES`` is therefore 36, the top of its accepted range, and the planned size is corrected to the synthesized one: 16,485 cells a tile and 14,103 for the top-level logic, 145,983 for the unit before scan, clock trees and repair. No logic was added to reach the estimate. The outline above is the one that the starting utilization gives for this netlist, with the tap cells counted. The scan flip-flops, which are larger than the plain ones, are swapped in after the floorplan, so the placed tile stands at about 80%.
 
 Floorplan
 ---------
@@ -109,7 +109,7 @@ With tile width W (tile height 2W), east margin e and north and south margins n 
 
    4W + 3c + w + e = 4W + spine + n + s
 
-so the spine is 3c + w + e - n - s wide, independent of W. W is the width of the tile's outline, which is its core width plus the core margin. The tile column pitch W + c must be a whole multiple of the top's M7 strap pitch p, so that every tile meets the top grid at the same points. With W = 49.896 um and p = 8.64 um (twice the tile's strap pitch of 4.32 um), the least such pitch that leaves a channel is 7p = 60.48 um, so c = 10.584 um, within the specification's 12 um. The spine was first taken at 56.7 um, for which the first global route overflowed by about 1,900 to 3,400 edges, nearly all crossbar wiring, and at 68.58 um the overflow fell to about 40 (runs/place.rst). With n = s = 4.05 um and e = 4.104 um, the square then fixes the die side at 2 x 97.74 + 68.58 + 8.1 = 272.16 um and the west strip at 272.16 - 4 x 49.896 - 3 x 10.584 - 4.104 = 36.72 um.
+so the spine is 3c + w + e - n - s wide, independent of W. W is the width of the tile's outline, which is its core width plus the core margin. The tile column pitch W + c must be a whole multiple of the top's M7 strap pitch p, so that all tiles meet the top grid at the same points. With W = 49.896 um and p = 8.64 um (twice the tile's strap pitch of 4.32 um), the least such pitch that leaves a channel is 7p = 60.48 um, so c = 10.584 um, within the specification's 12 um. The spine was first taken at 56.7 um, for which the first global route overflowed by about 1,900 to 3,400 edges, nearly all crossbar wiring, and at 68.58 um the overflow fell to about 40 (*Placement of both levels*). With n = s = 4.05 um and e = 4.104 um, the square then fixes the die side at 2 x 97.74 + 68.58 + 8.1 = 272.16 um and the west strip at 272.16 - 4 x 49.896 - 3 x 10.584 - 4.104 = 36.72 um.
 
 =================  ========================  ==================================
 Column             x (um)                    Tiles (north R0, south MX)
@@ -120,9 +120,9 @@ Column             x (um)                    Tiles (north R0, south MX)
 3                  218.160 to 268.056        ``u_tile6``, ``u_tile7``
 =================  ========================  ==================================
 
-The south row spans y = 4.05 to 101.79 um, the spine 101.79 to 170.37 um and the north row 170.37 to 268.11 um. The north row is placed R0 and the south row MX. All signal pins of ``rmu_tile`` sit on its south edge, so in both rows they face the spine. The tile has 176 signal pins on its south edge, on M3 and M5 in alternating slots, grouped outward from ``clk`` at the middle of the edge.
+The south row spans y = 4.05 to 101.79 um, the spine 101.79 to 170.37 um and the north row 170.37 to 268.11 um. The north row is placed R0 and the south row MX. All signal pins of ``rmu_tile`` sit on its south edge, and in both rows they therefore face the spine. The tile has 176 signal pins on its south edge, on M3 and M5 in alternating slots, grouped outward from ``clk`` at the middle of the edge.
 
-The west strip holds the S1 registers in container order beside their pins, containers 0 to 15 north of the spine and 16 to 31 south of it. Their outputs run along the strip on M3 and M5 to the crossbar block, 512 from each half. Across 36.72 um the strip has 1,020 M3 and 765 M5 tracks, so at the spine the 512 wires of one half take 29% of the raw tracks. The APB slave, its synchronizers and the clock multiplexer sit at the south end of the strip beside ``pclk`` and ``presetn``.
+The west strip holds the S1 registers in container order beside their pins, containers 0 to 15 north of the spine and 16 to 31 south of it. Their outputs run along the strip on M3 and M5 to the crossbar block, 512 from each half. Across 36.72 um the strip has 1,020 M3 and 765 M5 tracks, and at the spine the 512 wires of one half take 29% of the raw tracks. The APB slave, its synchronizers and the clock multiplexer sit at the south end of the strip beside ``pclk`` and ``presetn``.
 
 The crossbar block fills the west end of the spine. Each of the 512 key bits is a 32-way one-hot AND-OR of 16 AO22 cells and a 16-input OR tree, about five levels, driven by registered one-hot selects decoded from the 5-bit select of each key. The placer gathers this logic at the west end of the spine by itself. A fence around the crossbar's registers, or around them and their fan-in, made the first global route far worse (about 52,000 to 312,000 edges over), because it packed the 1,024 header wires into the fence's edge, so the crossbar is left unfenced while the S1 and APB registers are fenced in the strip.
 
@@ -143,10 +143,10 @@ south  ``apb_*``                                                  85     west en
 
 No port sits on the north edge.
 
-Outline at RTL freeze
----------------------
+Outline
+-------
 
-The RTL was frozen at commit 314d669, and the outline below is the one that the starting utilization gives for its netlist. From then on an RTL change needs a reason from a report, a review or a failing test.
+The outline below is the one that the starting utilization gives for the netlist of the frozen RTL (commit 314d669). A change to the frozen RTL needs a reason from a report, a review or a failing test.
 
 =========================  ==========================================
 Item                       Figure
@@ -166,7 +166,7 @@ die area                   74,071 um2
 Clocks
 ------
 
-``clk`` enters on the west edge at the spine. Its tree is a trunk along the spine, balanced to the eight tile clock pins and to the top's own registers.
+``clk`` enters on the west edge at the spine. Its tree is a trunk along the spine, balanced to the eight tile clock pins and to the top-level registers.
 
 ================================  ============  =========================
 Figure                            Plan          Specification's limit
@@ -178,18 +178,18 @@ skew within a tile                60 ps         60 ps
 skew across the unit              120 ps        120 ps
 ================================  ============  =========================
 
-The mean arrival at the tile registers is 250 + 280 = 530 ps, and the latest tile register is at about 530 + 30 = 560 ps, which leaves 90 ps below the 650 ps limit. The top's registers are balanced to the same mean and lie, with the tile registers, within the 120 ps unit skew. The port registers are also clocked at the mean, because sign-off counts the port budgets from the mean clock arrival at the unit's registers. The neighbouring units of the stage are built to the same insertion delay, so their port timing meets this unit's at that mean. The skew report lists the arrival of every port register against the mean.
+The mean arrival at the tile registers is 250 + 280 = 530 ps, and the latest tile register is at about 530 + 30 = 560 ps, which leaves 90 ps below the 650 ps limit. The top's registers are balanced to the same mean and lie, with the tile registers, within the 120 ps unit skew. The port registers are also clocked at the mean, because sign-off counts the port budgets from the mean clock arrival at the unit's registers (see Budgets). The neighbouring units of the stage are built to the same insertion delay, so their port timing meets this unit's at that mean. The skew report lists the arrival of every port register against the mean.
 
 Clock gates are integrated clock-gating cells with their test enable tied to ``scan_en``. A tile has one gate for the bounds of each entry, one for its action and one for each staging word, which is 2 x 36 + 5 = 77 gates at ``ENTRIES`` = 36. The 36 ``valid`` bits run on the free clock with a load enable.
 
-``pclk`` enters on the south edge at the west end and clocks only the APB slave and its synchronizers. A clock multiplexer at the root of the APB domain passes ``clk`` instead of ``pclk`` while ``scan_mode`` is high, so every register shifts on the core clock port in test. In ``func`` the paths between the two domains are bounded by the specification's maximum delay of 740 ps for crossings and asynchronous inputs. That bound is safe because every crossing is either a two-flop synchronizer or address and data held stable by the four-phase handshake while its request is up.
+``pclk`` enters on the south edge at the west end and clocks only the APB slave and its synchronizers. A clock multiplexer at the root of the APB domain passes ``clk`` instead of ``pclk`` while ``scan_mode`` is high, and all registers therefore shift on the core clock port in test. In ``func`` the paths between the two domains are bounded by the specification's maximum delay for crossings and asynchronous inputs (see Budgets). That bound is safe because each crossing is either a two-flop synchronizer or address and data held stable by the four-phase handshake while its request is up.
 
 Power grid
 ----------
 
-Supply comes from a bump array on a 50 um pitch, centred on the die, with VDD and VSS alternating in both directions. On the 272.16 um die this gives five rows and five columns at 36.08, 86.08, 136.08, 186.08 and 236.08 um, 13 VDD and 12 VSS bumps, each with a 16 um pad. The top's grid stage writes the bump map (net, centre and pad size of each bump) to ``bumps.csv`` in the top's build folder.
+Supply comes from a bump array on a 50 um pitch, centred on the die, with VDD and VSS alternating in both directions. On the 272.16 um die this gives five rows and five columns at 36.08, 86.08, 136.08, 186.08 and 236.08 um, 13 VDD and 12 VSS bumps, each with a 16 um pad.
 
-The top's grid is a mesh from the bumps down to the cell rails. M8 and M9 carry power alone and cover the whole core, with 54 VDD and 53 VSS straps on each layer. M7 is shared with the top's signals and crosses the tiles, where its straps land on the tile's M6 straps. The strip and the spine have their own M5 and M6 straps and M1 and M2 rails.
+The top's grid is a mesh from the bumps down to the cell rails. M8 and M9 carry power alone and cover the whole core, with 54 VDD and 53 VSS straps on each layer. M7 is shared with the top's signals and crosses the tiles, where its straps land on the tile's M6 straps. The strip and the spine have separate M5 and M6 straps and M1 and M2 rails.
 
 =====  =====  ==========  ======  =================  ====================================  ==================
 Layer  Dir.   Nets        Width   Pitch of a net     First VDD strap                       Extent
@@ -203,7 +203,7 @@ M2     H      VDD, VSS    0.018   cell rows          on the M1 rails            
 M1     H      VDD, VSS    0.018   cell rows          cell rails                            strip and spine
 =====  =====  ==========  ======  =================  ====================================  ==================
 
-Widths and pitches are in um. The tile's own grid is the same in all eight placements:
+Widths and pitches are in um. The grid inside the tile is the same in all eight placements:
 
 =====  =====  ==========  ======  =================  ====================================
 Layer  Dir.   Nets        Width   Pitch of a net     First VDD strap
@@ -214,7 +214,7 @@ M2     H      VDD, VSS    0.018   cell rows          on the M1 rails
 M1     H      VDD, VSS    0.018   cell rows          cell rails
 =====  =====  ==========  ======  =================  ====================================
 
-The tile's M6 straps are its supply pins. They run across the full tile width and are symmetric about the tile's horizontal centre line, so MX keeps VDD on VDD. Because the column pitch is a whole multiple of p = 8.64 um and MX does not move a strap along x, the top's M7 straps cross every tile's M6 straps at the same offsets from its west edge: VDD at 8.748, 17.388, 26.028, 34.668 and 43.308 um and VSS 2.16 um west of each. The tile's VSS and VDD M5 straps lie under each M7 pair. Each crossing of an M7 strap with a tile's M6 strap of its net gets a via array.
+The tile's M6 straps are its supply pins. They run across the full tile width and are symmetric about the tile's horizontal centre line, which keeps VDD on VDD under MX. Because the column pitch is a whole multiple of p = 8.64 um and MX does not move a strap along x, the top's M7 straps cross the M6 straps of each tile at the same offsets from its west edge: VDD at 8.748, 17.388, 26.028, 34.668 and 43.308 um and VSS 2.16 um west of each. The tile's VSS and VDD M5 straps lie under each M7 pair. Each crossing of an M7 strap with a tile's M6 strap of its net gets a via array.
 
 Via arrays are placed wherever two straps of one net cross:
 
@@ -229,11 +229,11 @@ M7 to M8    0.078 (default)       46 nm between cuts, against the kit's 45 nm
 M8 to M9    0.114                 the default arrays failed sign-off's GDS wire check, 74 nm between cuts
 ==========  ====================  ========================================================
 
-M8 and M9 are as wide as the kit's wide-metal rule allows at this pitch. A strap 1 um wide or more needs 1 um of space to a parallel strap (the LEF's spacing table, for a parallel run over 1.8 um, and the DRC deck's M8.S.8 and M9.S.8, for any edge 1 um long or more). The LEF limits M8 to 2 um in width, and the DRC deck limits both layers. With the nets alternating 2.5 um apart, a 1.48 um strap leaves 1.02 um. The pitch of 5 um divides the bump pitch, so three straps of each net pass under every pad in both directions, and a bump lands on them over the pad's full length. The sign-off configuration feeds each rail at points 2 um apart along those straps under its own pads (eight points on each of three straps a bump), which the grid stage writes with the bump map. The kit gives no current-density rule for ASAP7, so electromigration is not judged. The largest currents are listed in the power run record.
+M8 and M9 are as wide as the kit's wide-metal rule allows at this pitch. A strap 1 um wide or more needs 1 um of space to a parallel strap (the LEF's spacing table, for a parallel run over 1.8 um, and the DRC deck's M8.S.8 and M9.S.8, for any edge 1 um long or more). The LEF limits M8 to 2 um in width, and the DRC deck limits both layers. With the nets alternating 2.5 um apart, a 1.48 um strap leaves 1.02 um. The pitch of 5 um divides the bump pitch, so three straps of each net pass under every pad in both directions, and a bump lands on them over the pad's full length. The sign-off configuration feeds each rail at points 2 um apart along those straps under the pads of its net (eight points on each of three straps a bump), which the grid stage writes with the bump map. The kit gives no current-density rule for ASAP7, so electromigration is not judged. The largest currents are listed in the power run record.
 
-The first grid had M8 and M9 straps 1.6 um wide at a 10 um pitch and fed each bump at one point on each of two straps. At the workload's power it dropped 2.39% on VDD at a clock buffer where the west strip meets the spine (run signoff-top-1), against the top's share of 1.9%. Lowering one group of layers at a time to a tenth of its resistance on that layout showed where the drop lies: M8 and M9 took it from 16.7 mV to 5.9 mV, M5 and M6 with the vias below them to 12.5 mV, M7 to 14.0 mV and M1 and M2 to 13.6 mV. The redesign therefore puts its metal into M8 and M9, which take no signal tracks, and keeps the M5 to M7 straps where they were, so the tile's feed points and its IR run are unchanged. Only the ends of the M7 straps moved, by up to 1.3 um, which the routing of the new layout takes into account.
+The first grid had M8 and M9 straps 1.6 um wide at a 10 um pitch and fed each bump at one point on each of two straps. At the workload's power it dropped 2.39% on VDD at a clock buffer where the west strip meets the spine (run signoff-top-1), against the top's share of the limit (see below). Lowering one group of layers at a time to a tenth of its resistance on that layout showed where the drop lies: M8 and M9 took it from 16.7 mV to 5.9 mV, M5 and M6 with the vias below them to 12.5 mV, M7 to 14.0 mV and M1 and M2 to 13.6 mV. The redesign therefore puts its metal into M8 and M9, which take no signal tracks, and keeps the M5 to M7 straps where they were, so the tile's feed points and its IR run are unchanged. Only the ends of the M7 straps moved, by up to 1.3 um, which the routing of the new layout takes into account.
 
-The specification's limit is 3% static drop per rail at 1.25 times the peak workload's power. Static drop scales with current, so this is 3% / 1.25 = 2.4% at the workload's own power. It is shared between the levels, since their drops add:
+Static drop scales with current, and the specification's limit at 1.25 times the peak workload's power (see Budgets) is therefore 3% / 1.25 = 2.4% at the workload's power. The levels' drops add, and the limit is shared between them:
 
 ==================================  ========  ==============
 Share at the workload's power       Percent   mV at 0.7 V
@@ -243,7 +243,7 @@ bumps to the tile pins (top)        1.9%      13.3
 total                               2.4%      16.8
 ==================================  ========  ==============
 
-The tile's IR run feeds each M6 strap only at the points where the top's M7 straps will cross it. The drop along M6 between those crossings is therefore counted in the tile's share, and the width and pitch of the tile's M5 and M6 straps are set so that the tile meets 0.5% with that feed. The top's run feeds each rail at its own bumps only. It lumps each tile's power near the tile's middle, so the currents that it shows at the M7 crossings over a tile are not those of the real grid. The current landing at each crossing is read from the tile's own run instead, and adding the two levels' worst drops stays conservative. Both runs use the activity of the peak workload (all 8 x ``ENTRIES`` entries valid with overlapping ranges, a random header every cycle and continuous APB writes) with all eight tiles in place. The IR runs are made at the typical corner (0.7 V), which sign-off uses for power.
+The tile's IR run feeds each M6 strap only at the points where the top's M7 straps will cross it. The drop along M6 between those crossings is therefore counted in the tile's share, and the width and pitch of the tile's M5 and M6 straps are set so that the tile meets 0.5% with that feed. The top's run feeds each rail at the bumps of its net only. It lumps the power of each tile near the tile's middle, and the currents that it shows at the M7 crossings over a tile are therefore not those of the real grid. The current landing at each crossing is read from the tile's run instead, and adding the two levels' worst drops stays conservative. Both runs use the activity of the peak workload (all 8 x ``ENTRIES`` entries valid with overlapping ranges, a random header every cycle and continuous APB writes) with all eight tiles in place. The IR runs are made at the typical corner (0.7 V), which sign-off uses for power.
 
 Port budgets of the tile
 ------------------------
@@ -309,11 +309,11 @@ No flip-flop that must be reset sits behind a clock gate that stays shut during 
 Test
 ----
 
-Every flip-flop is a scan flip-flop. Each tile has two chains, stitched by placement. At the top, chains 0 to 15 each join one tile chain to a segment of the top's registers, also stitched by placement, and the APB domain's registers form one segment of their own on one of these chains. All chains shift on ``clk`` with ``scan_mode`` high. A lock-up latch is placed wherever a chain passes from a tile to the top's own segment. The APB segment runs from its latch straight to its ``scan_out`` port, and its clock branch, which is not balanced to the core's, is timed against the core in shift mode like every other capture path. No chain ends on the first stage of a synchronizer.
+Every flip-flop is a scan flip-flop. Each tile has two chains, stitched by placement. At the top, chains 0 to 15 each join one tile chain to a segment of the top's registers, also stitched by placement, and the registers of the APB domain form a separate segment on one of these chains. All chains shift on ``clk`` with ``scan_mode`` high. A lock-up latch is placed wherever a chain passes from a tile to a top-level segment. The APB segment runs from its latch straight to its ``scan_out`` port, and its clock branch, which is not balanced to the core's, is timed against the core in shift mode like any other capture path. No chain ends on the first stage of a synchronizer.
 
-``scan_en`` enters on the east edge and drives a buffer tree to the scan enable of every flip-flop and the test enable of every clock gate in the top, and to the ``scan_en`` pin of each tile, which has a tree of its own. In ``shift`` it is a 4 ns input against the 10 ns clock. Because ``scan_en`` is left free in ``shift``, the capture paths between the APB and core registers, which share ``clk`` in test, are timed as synchronous paths for setup and hold, and their hold is repaired in that mode. In ``func`` the same paths are asynchronous crossings.
+``scan_en`` enters on the east edge and drives a buffer tree to the scan enable of each flip-flop and the test enable of each clock gate in the top, and to the ``scan_en`` pin of each tile, which has a separate tree inside. Because ``scan_en`` is left free in ``shift``, the capture paths between the APB and core registers, which share ``clk`` in test, are timed as synchronous paths for setup and hold, and their hold is repaired in that mode. In ``func`` the same paths are asynchronous crossings.
 
-Two checks belong to the project: a scan shift simulation through every chain with only ``clk`` toggling, and a four-state reset simulation in which no control output is unknown after reset.
+Two checks belong to the project: a scan shift simulation through each chain with only ``clk`` toggling, and a four-state reset simulation in which no control output is unknown after reset.
 
 Budgets
 -------
@@ -334,7 +334,7 @@ skew                                  60 ps in a tile, 120 ps across the unit
 SLVT share                            at most 32% of cells
 tile starting utilization             68%
 channels between tiles                at most 12 um
-static IR drop                        3% per rail at 1.25 times the workload's power, shared as 0.5% in a tile and 1.9% at the top at the workload's power
+static IR drop                        3% per rail at 1.25 times the workload's power
 latency                               at most 9 cycles, fixed (planned 8)
 throughput                            one lookup a cycle, 1.35 lookups a ns
 ====================================  ===============================================================

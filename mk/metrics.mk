@@ -6,9 +6,9 @@ TILE_FINAL := $(BUILD)/tile/final
 TOP_FINAL := $(BUILD)/top/final
 TILE_LEF := $(BUILD)/tile/rmu_tile.lef
 
-# Parasitics come from sign-off's extraction after a whole run of the level.
-# A level set to layout takes them from its final DEF instead, extracted here
-# with the kit's rules, while sign-off has not run on it yet.
+# parasitics of each level
+# the default is sign-off's extraction, which needs a whole sign-off run. A level
+# set to layout is extracted here from its final DEF with the kit's rules.
 TILE_PARASITICS ?= signoff
 TOP_PARASITICS ?= signoff
 tile_spef = $(if $(filter signoff,$(TILE_PARASITICS)),$(BUILD)/signoff/rmu_tile/parasitics/$(1).spef,$(METRICS)/parasitics/tile.spef)
@@ -32,7 +32,8 @@ metrics-utilization:
 	$(call expect_fail,utilization,METRICS_UTILIZATION_TARGET=0.60 \
 	  $(OPENROAD) -python -exit scripts/metrics/utilization.py $(TILE_FINAL).def $(BUILD)/tile/cells.txt)
 
-# the floorplan check's top channels, on the final layout; the fault moves the east column 3 um east
+# top channels on the final layout
+# the planted fault moves the east column 3 um east
 metrics-channels:
 	@mkdir -p $(METRICS)
 	CHECK_LEVEL=top CHECK_DEF=$(TOP_FINAL).def CHECK_LEFS=$(TILE_LEF) CHECK_TOP_LAYER=M7 \
@@ -43,7 +44,7 @@ metrics-channels:
 	  $(OPENROAD) -python -exit scripts/check_floorplan.py)
 	@rm -f $(METRICS)/wide_channel.def
 
-# clock arrivals at the slow corner, each level in its own session
+# clock arrivals at the slow corner, a session a level
 metrics-clock:
 	@mkdir -p $(METRICS)
 	METRICS_LEVEL=tile METRICS_NETLIST=$(TILE_FINAL).v METRICS_SPEF=$(call tile_spef,SS) \
@@ -64,7 +65,7 @@ metrics-slvt:
 	python3 scripts/metrics/slvt_share.py $(TILE_FINAL).v $(TOP_FINAL).v
 	$(call expect_fail,slvt,METRICS_SLVT_MAX=0.02 python3 scripts/metrics/slvt_share.py $(TILE_FINAL).v $(TOP_FINAL).v)
 
-# both levels linked flat, setup at the slow corner and hold at the fast one, a session each;
+# flat timing of both levels, a session a check
 # hold in shift covers the scan paths between the tiles and the top
 flat_timing = METRICS_CORNER=$(1) METRICS_CHECK=$(2) METRICS_MODE=$(3) METRICS_TILE_NETLIST=$(TILE_FINAL).v \
   METRICS_TOP_NETLIST=$(TOP_FINAL).v METRICS_TILE_SPEF=$(call tile_spef,$(1)) METRICS_TOP_SPEF=$(call top_spef,$(1)) \
@@ -93,7 +94,7 @@ metrics-timing: metrics-timing-setup metrics-timing-hold metrics-timing-shift
 	  $(METRICS)/flat_hold_func.txt > $(METRICS)/flat_hold_fault.txt
 	$(call expect_fail,timing,python3 scripts/metrics/flat_timing.py $(METRICS)/flat_setup_func.txt $(METRICS)/flat_hold_fault.txt)
 
-# redone on every call: the final DEF's own rule would start the layout flow
+# redone on every call, because a prerequisite on the final DEF would start the layout flow
 metrics-parasitics:
 	@mkdir -p $(METRICS)/parasitics
 ifeq ($(TILE_PARASITICS),layout)
@@ -105,8 +106,8 @@ ifeq ($(TOP_PARASITICS),layout)
 	  $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/metrics/extract.tcl > $(METRICS)/parasitics/top.log 2>&1
 endif
 
-# per-rail drop of both levels at 1.25 times the workload's power, from each level's
-# sign-off report; the tile's comes from its run fed at the top's M7 crossings
+# drop of each rail over both levels
+# the tile's sign-off report comes from its run fed at the top's M7 crossings
 TILE_IR_REPORT ?= $(BUILD)/signoff/rmu_tile/report.json
 TOP_IR_REPORT ?= $(BUILD)/signoff/rmu/report.json
 metrics-ir:
@@ -114,8 +115,8 @@ metrics-ir:
 	python3 scripts/metrics/ir_total.py $(TILE_IR_REPORT) $(TOP_IR_REPORT)
 	$(call expect_fail,ir,python3 scripts/metrics/ir_total.py $(TILE_IR_REPORT) $(TOP_IR_REPORT) 0.1)
 
-# drop maps of each level and rail from the same sign-off runs, on one colour scale
-# a level (full red at the top's share of 13.3 mV, and the tile's of 3.5 mV)
+# drop maps of each level and rail
+# one colour scale a level, full red at the level's share of the drop
 drop_map = python3 scripts/metrics/drop_map.py $(dir $(1))ir/$(2).voltage.csv --supply 0.7 \
   $(if $(filter VSS,$(2)),--ground) --def $(3) --scale $(4) --bin $(5) --output $(METRICS)/drop_$(6)_$(2).png
 .PHONY: metrics-drop-maps
@@ -126,8 +127,8 @@ metrics-drop-maps:
 	$(call drop_map,$(TOP_IR_REPORT),VDD,$(TOP_FINAL).def,13.3,2.0,top)
 	$(call drop_map,$(TOP_IR_REPORT),VSS,$(TOP_FINAL).def,13.3,2.0,top)
 
-# bump map of the top's grid stage over the tile outlines of its DEF
-# The planted faults run first, so that no picture is left by a script that takes bad input.
+# bump map over the tile outlines
+# the planted faults run first, so that a script that takes bad input leaves no picture
 TOP_BUILD ?= $(BUILD)/top
 .PHONY: bump-map
 bump-map: $(TOP_BUILD)/bumps.png

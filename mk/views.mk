@@ -3,8 +3,7 @@ VIEW_ROLES ?= slow typical fast
 VIEW_CHECK := $(VIEWS)/check
 check_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
-# Port timing of one level at one corner from its netlist, its hand-off parasitics
-# and the constraints, then the Liberty view against it.
+# port timing of one level and corner, then its Liberty view against it
 # $(1) design, $(2) corner role, $(3) netlist, $(4) constraints, $(5) more settings, $(6) block views
 define view_check
 	@mkdir -p $(VIEW_CHECK)
@@ -28,7 +27,7 @@ check-views-top-%: $(VIEWS)/rmu/rmu_%.lib $(VIEWS)/rmu/rmu_%.spef $(VIEWS)/rmu_t
 	$(call view_check,rmu,$*,$(BUILD)/top/final.v,constraints/rmu.sdc,VIEWS_TILE_LIBERTY=$(VIEWS)/rmu_tile/rmu_tile_$*.lib,\
 	  $(VIEWS)/rmu_tile/rmu_tile_$*.lib)
 
-# planted faults in copies of the tile's slow view and its port timing
+# planted faults in the tile's slow view
 VIEW_FAULTS = sh tests/views/view_faults.sh $(VIEWS)/rmu_tile/rmu_tile_slow.lib $(VIEW_CHECK)/rmu_tile_slow.tsv
 check-views: $(foreach role,$(VIEW_ROLES),check-views-tile-$(role) check-views-top-$(role))
 	$(VIEW_FAULTS)

@@ -1,8 +1,8 @@
-"""Holds a placed level to the plan's floorplan targets.
+"""Usage: openroad -python -exit scripts/check_floorplan.py
 
-Run inside OpenROAD's Python: openroad -python -exit scripts/check_floorplan.py
-with CHECK_LEVEL (tile or top), CHECK_DEF, CHECK_SYNTH_CELLS (the synthesized
-cell report, tile only) and CHECK_TOP_LAYER in the environment.
+The environment gives CHECK_LEVEL (tile or top), CHECK_DEF, CHECK_TOP_LAYER,
+CHECK_SYNTH_CELLS (the synthesized cell report, tile only) and CHECK_LEFS (the
+tile's abstract, top only).
 """
 import os
 import re

@@ -1,6 +1,7 @@
-"""Checks that a sign-off configuration feeds each rail at the points the grid stage wrote.
+"""Usage: check_power_sources.py CONFIG POINTS
 
-Usage: check_power_sources.py CONFIG POINTS
+CONFIG is a sign-off configuration and POINTS the feed points that the grid
+stage wrote.
 """
 import sys
 import tomllib

@@ -1,8 +1,8 @@
-"""Fails a routed level on router violations, open wiring or negative slack.
+"""Usage: check_routed.py REPORTS_DIR LEVEL [PENDING]
 
-Usage: check_routed.py REPORTS_DIR [PENDING] -- reads final_drc.rpt, final_wiring.rpt
-and final_timing.rpt of the flow's finish stage. A miss passes only where a row of
-signoff/pending names the level's routing or slack check.
+REPORTS_DIR holds final_drc.rpt, final_wiring.rpt and final_timing.rpt of the
+finish stage. A miss passes only where a row of PENDING (signoff/pending by
+default) names the level's routing or slack check.
 """
 import os
 import re

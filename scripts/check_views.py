@@ -1,7 +1,8 @@
-"""Holds a level's Liberty view to the level's own port timing at the same corner.
+"""Usage: check_views.py VIEW.lib PORTS.tsv [BLOCK_VIEW.lib ...]
 
-Usage: check_views.py VIEW.lib PORTS.tsv [BLOCK_VIEW.lib ...] -- PORTS.tsv is written by
-scripts/views/port_timing.tcl, and the views of the blocks inside give their clock trees.
+PORTS.tsv is the level's port timing at the corner of VIEW.lib, written by
+scripts/views/port_timing.tcl. The views of the blocks inside give their clock
+trees.
 """
 import bisect
 import os

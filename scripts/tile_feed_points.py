@@ -1,10 +1,11 @@
-"""Writes the tile's IR feed points: where the top's M7 straps cross the tile's M6 straps.
+"""Usage: openroad -python -exit scripts/tile_feed_points.py
 
-Run inside OpenROAD's Python with FEED_TOP_DEF (the top's grid DEF), FEED_TILE_DEF
-(the tile's grid DEF) and FEED_TILE_LEF (the tile's abstract). It prints the
-sources lines of the tile's sign-off configuration, in tile coordinates, for the
-tile u_tile0; the column pitch is a whole number of M7 pitches and MX moves no
-strap along x, so every tile gets the same points.
+The environment gives FEED_TOP_DEF (the top's grid DEF), FEED_TILE_DEF (the
+tile's grid DEF) and FEED_TILE_LEF (the tile's abstract). The script prints the
+sources lines of the tile's sign-off configuration, the points where the top's
+M7 straps cross the tile's M6 straps, in the coordinates of u_tile0. The other
+tiles get the same points because the column pitch is a whole number of M7
+pitches and MX moves no strap along x.
 """
 import os
 import sys

@@ -1,5 +1,4 @@
 #!/bin/sh
-# The bump map must refuse a line it cannot parse, a wrong header and a missing file.
 set -eu
 
 def=$1

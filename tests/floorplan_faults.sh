@@ -1,6 +1,4 @@
 #!/bin/sh
-# The floorplan check must fail on a tile whose pin has moved to the north edge,
-# and on one whose die outline is cut short at the north edge.
 set -eu
 
 def=$1
@@ -8,10 +6,12 @@ cells=$2
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 
+# key_a[0] moved to the north edge
 awk '/^    - key_a\[0\] /{moved=1} moved && /FIXED \(/ {sub(/FIXED \( [0-9]+ [0-9]+ \) N/, "FIXED ( 4092 97698 ) S"); moved=0} {print}' \
   "$def" > "$scratch/pin_north.def"
 cmp -s "$def" "$scratch/pin_north.def" && { echo "fault not planted: pin"; exit 1; }
 
+# die outline cut short at the north edge
 awk '/^DIEAREA/ {sub(/\) ;$/, ") ;"); split($0, f, " "); $0 = "DIEAREA ( 0 0 ) ( " f[7] " " f[8] - 4320 " ) ;"} {print}' \
   "$def" > "$scratch/short_core.def"
 cmp -s "$def" "$scratch/short_core.def" && { echo "fault not planted: outline"; exit 1; }

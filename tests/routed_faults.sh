@@ -1,6 +1,4 @@
 #!/bin/sh
-# The routed check must fail on a tile whose reports show a negative slack, a router
-# violation or an open net.
 set -eu
 
 reports=$1

@@ -22,14 +22,12 @@ if {$missing > 0} {
   fail "$missing drivers without parasitics in $spef"
 }
 
-# Arrivals are early and late at the rising edge; the tile clock pins of the
-# top are listed beside its own flip-flops.
+# early and late arrivals at the rising edge, tile clock pins beside the flip-flops
 set clock [get_clocks clk]
 set sinks {}
 
-# The SDC's driving cell at the clk port lies outside the level (at the tile
-# it stands in for the top's tree), so insertion counts from the pins that
-# the port drives.
+# the driving cell at the clk port lies outside the level (at the tile it stands
+# in for the top's tree), so insertion counts from the pins that the port drives
 foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
   lappend sinks root $pin
 }

@@ -15,8 +15,8 @@ def limit(name, default):
     return float(os.environ.get(name, default))
 
 
-# Each sink is taken at the midpoint of its early and late arrival, so that the
-# derates of the two edges do not count as skew.
+# each sink is taken midway between its early and late arrival, so that the
+# derates do not count as skew
 def read_arrivals(path):
     try:
         with open(path) as table:

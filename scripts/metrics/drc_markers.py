@@ -1,11 +1,10 @@
-"""Counts the DRC markers that sign-off lists but does not judge, by rule and by place.
+"""Usage: openroad -python -exit drc_markers.py VIOLATIONS DEF [LEF ...]
 
-Run in OpenROAD's Python: openroad -python -exit drc_markers.py VIOLATIONS DEF [LEF ...]
-VIOLATIONS is sign-off's drc/violations.txt (rule x0 y0 x1 y1 in um). A marker is
-put in a tile when it lies inside a hardened block on the block's own layers (M6 and
-below), in the grid when it touches a
-supply wire or via of the top, in cells when its rule is on a layer below M2 that
-only the cells draw, and otherwise in the top's signal wiring.
+VIOLATIONS is sign-off's drc/violations.txt (rule x0 y0 x1 y1 in um). Markers
+are counted by rule and by place. A marker is put in a tile when it lies inside
+a hardened block on a layer of the block (M6 and below), in cells when its rule
+is on a layer below M2 that only the cells draw, in the grid when it touches a
+supply wire or via of the top, and otherwise in the top's signal wiring.
 """
 import collections
 import os

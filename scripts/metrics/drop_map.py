@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Draw a static drop map from a rail's voltage report as a small PNG.
+"""Usage: drop_map.py VOLTAGES --supply V --def DEF --output PNG [--ground] [--scale MV] [--bin UM]
 
-Reads the per-pin voltage table that the sign-off IR check writes
-(Instance,Terminal,Layer,X location,Y location,Voltage), bins the worst drop of
-each bin over the die and colours it from blue (no drop) to red (the scale's top).
+VOLTAGES is the per-pin voltage table of sign-off's IR check, with the columns
+Instance, Terminal, Layer, X location, Y location and Voltage. Each bin shows its
+worst drop, from blue (none) to red (the top of the scale).
 """
 import argparse
 import csv

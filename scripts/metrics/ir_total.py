@@ -1,8 +1,7 @@
-"""Per-rail static drop of the unit at 1.25 times the workload's power.
+"""Usage: ir_total.py TILE_REPORT TOP_REPORT [LIMIT_PCT]
 
-Static drop scales with current, so each rail's drop at 1.25 times the power is
-1.25 times the sum of the tile's and the top's drops at the workload's power.
-Usage: ir_total.py TILE_REPORT TOP_REPORT [LIMIT_PCT]
+Static drop scales with current. The drop of a rail at 1.25 times the workload's
+power is therefore 1.25 times the sum of the two levels' drops at that power.
 """
 import json
 import re

@@ -20,7 +20,7 @@ proc readable {path} {
   return $path
 }
 
-# Parasitics extracted before the netlist was written belong to another layout.
+# parasitics extracted before the netlist was written belong to another layout
 proc fresh_spef {spef netlist} {
   readable $spef
   if {[file mtime $spef] < [file mtime $netlist]} {
@@ -40,8 +40,8 @@ proc read_kit {corner} {
   }
 }
 
-# The SDC's port budgets count from the registers' mean clock arrival, which
-# its helper measures only on a built tree, so parasitics come first.
+# the port budgets count from the registers' mean clock arrival, which the
+# constraints measure only on a built tree. Read the parasitics before this.
 proc read_constraints {sdc mode} {
   set ::clock_tree_built 1
   set ::env(RMU_MODE) $mode

@@ -31,8 +31,7 @@ def load(def_file):
     return db.getChip().getBlock()
 
 
-# Fill and decaps take the free sites after routing, so they are no part of
-# the utilization; taps are, as in the floorplan.
+# fill and decaps are left out of the utilization, taps are counted as in the floorplan
 def is_fill(master):
     return master.getName().startswith(("FILLER", "DECAP")) or master.getType() in ("CORE_SPACER", "CORE_FEEDTHRU")
 
@@ -67,8 +66,8 @@ for inst in block.getInsts():
 if count == 0 or core_area == 0:
     sys.exit(f"FAIL  no cells or no core in {sys.argv[1]}")
 
-# The target holds the synthesized netlist, before the layout swaps in the
-# larger scan flip-flops and adds its buffers.
+# the target applies to the synthesized netlist, before the larger scan
+# flip-flops and the layout's buffers
 target = float(os.environ.get("METRICS_UTILIZATION_TARGET", 0.68))
 starting = (synthesized + taps) / core_area
 final = (cells + taps) / core_area

@@ -6,11 +6,10 @@ import os
 import re
 import sys
 
-# The kit has typical RVT models only, so each cell is copied for every flavor
-# the netlists use. The function is the same.
+# the kit has typical RVT models only, so each cell is copied for the other flavors
 FLAVORS = ("R", "L", "SL")
 
-# Storage cells get a small clock-to-output delay. Without it a flop behind a
+# storage cells get a small clock-to-output delay. Without it a flop behind a
 # deeper branch of the zero-delay clock tree would take its neighbour's new
 # value in the same time step, and a scan chain would lose bits.
 OUTPUT_DELAY = "0.02"

@@ -109,7 +109,7 @@ def single(instance, pin):
 
 def trace_design(netlists, top_name, cells, json_path, include_path, scan_in="scan_in", scan_out="scan_out"):
     """Traces every chain back from its scan output. Returns 1 for a broken or
-    incomplete chain and 2 for a netlist that can't be read."""
+    incomplete chain and 2 for a netlist that cannot be read."""
     try:
         modules = {}
         for path in netlists:

@@ -14,8 +14,8 @@ read_verilog $netlist
 link_design $design
 read_spef $spef
 
-# The views leave the port drivers out. The top's constraints set them in every
-# case, so the command is idled while they are read.
+# the views leave the port drivers out, and the top's constraints set them in
+# every case, so the command is idled while they are read
 set ::env(RMU_VIEW) 1
 rename set_driving_cell set_driving_cell_of_constraints
 proc set_driving_cell {args} {}
@@ -23,8 +23,7 @@ read_constraints [setting VIEWS_SDC] func
 rename set_driving_cell ""
 rename set_driving_cell_of_constraints set_driving_cell
 
-# The views carry no clock uncertainty, which the level above adds once for the
-# whole path, so required times are taken without it.
+# no clock uncertainty in the views, because the level above adds it once for the whole path
 set_clock_uncertainty 0 [all_clocks]
 
 set out [open $output w]
@@ -32,11 +31,10 @@ puts $out "design\t$design"
 puts $out "corner\t$corner"
 puts $out "unannotated\t[check_annotation]"
 
-# An input bounded by a maximum delay that ignores clock latency (the asynchronous
-# resets) has no clocked required time. The view gives it a setup arc to the
-# capturing clock, so its required time is restated against that clock: the
-# period less the data delay and setup, plus the early clock arrival at the
-# capturing register, as for any clocked input.
+# an input bounded by a maximum delay that ignores clock latency (the asynchronous
+# resets) has no clocked required time, but the view gives it a setup arc. Its required time is the
+# period less data delay and setup, plus the early clock arrival at the
+# capturing register, as for a clocked input.
 proc bound_times {port} {
   set times {}
   foreach transition {rise fall} {
@@ -59,8 +57,7 @@ proc bound_times {port} {
   return [list $clock ^ --- [format %.4f [lindex $times 0]] --- [format %.4f [lindex $times 1]]]
 }
 
-# Required times at each input and arrivals at each output, for each clock that
-# reaches the port, as min:max of a rising and a falling edge at the port.
+# required times at inputs and arrivals at outputs, a min:max pair for each edge and clock
 proc edge_times {command port} {
   sta::redirect_string_begin
   $command -digits 4 $port
@@ -108,9 +105,8 @@ proc write_ports {out direction command clock_ports} {
 }
 write_ports $out input report_required $clock_ports
 
-# The views give their delays without derates, which the level above puts on
-# the view's arcs as on any cell's, while their constraints hold the derates
-# inside. Arrivals are therefore taken without derates.
+# arrivals without derates, because the level above derates the view's arcs as
+# it does any cell's
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 sta::worst_slack_cmd max

@@ -78,8 +78,8 @@ module scan_shift_tb;
   int mismatches [CHAINS];
   int first_mismatch [CHAINS];
 
-  // The bit driven before edge n is strobed at scan_out before edge n + length,
-  // inverted when the chain holds an odd number of inversions.
+  // the bit driven before edge n is strobed at scan_out before edge n + length,
+  // inverted when the chain holds an odd number of inversions
   initial begin
     foreach (first_mismatch[chain])
       first_mismatch[chain] = -1;

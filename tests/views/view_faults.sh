@@ -1,7 +1,4 @@
 #!/bin/sh
-# The view check must fail on a shifted arc, a missing port or arc, an unparsed
-# line, a missing view and a port timing table that was cut short, each with its
-# message.
 set -eu
 
 view=$1
