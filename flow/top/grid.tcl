@@ -54,7 +54,8 @@ add_pdn_stripe -grid top -layer M8 -width $bump_strap_width -pitch $bump_strap_p
 add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -pitch $bump_strap_pitch \
   -spacing [expr {$bump_half - $bump_strap_width}] -offset $m9_offset -starts_with POWER
 
-# The cut pitches keep the vias above M6 within the kit's via spacing rules.
+# The M6 to M7 pitch keeps the V6 cuts 45 nm apart, and the default M8 to M9
+# arrays failed the GDS wire check of sign-off.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

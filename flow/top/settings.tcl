@@ -9,7 +9,7 @@ set channel_most 12.0
 set core_margin 1.08
 
 # supply straps: M5 and M6 in the top's own regions, M7 over the whole die at
-# twice the tile's strap pitch, M8 and M9 under the bumps
+# twice the tile's strap pitch, M8 and M9 a mesh over the whole core
 set strap_pitch 4.32
 set own_strap_offset 1.08
 set m5_strap_width 0.12
