@@ -91,12 +91,12 @@ The tree of ``clk`` is a trunk along the spine, balanced to the clock pin at the
 =====================  =================================  =============
 Corner                 Mean clock arrival from ``clk``    Run
 =====================  =================================  =============
-SS, 0.63 V, 100 C      (figure from the release run) ps   release run
-TT, 0.7 V              (figure from the release run) ps   release run
-FF                     (figure from the release run) ps   release run
+SS, 0.63 V, 100 C      376.4 ps                           signoff-top-2
+TT, 0.7 V              262.7 ps                           signoff-top-2
+FF                     198.9 ps                           signoff-top-2
 =====================  =================================  =============
 
-No recorded run gives the mean of the whole unit. Run metrics-1, the project's clock script on the layouts of runs signoff-tile-1 and signoff-top-1 with the top's parasitics extracted from its final DEF, found all flip-flops between 322.0 ps and 381.0 ps from the ``clk`` pin at the slow corner, a skew of 58.9 ps across the unit and 187.0 ps to 210.7 ps inside a tile. Run signoff-tile-1 gives a mean of 219.4 ps from the tile's clock pin at SS. The specification's limits are 650 ps from the ``clk`` pin to any flip-flop and 120 ps of skew across the unit.
+These are sign-off's means over the top's port registers in ``func``. Run metrics-2, the project's clock script on the layouts of signoff-tile-2 and signoff-top-2 with their sign-off parasitics, found every flip-flop of the unit between 331.6 ps and 387.2 ps from the ``clk`` pin at the slow corner, a skew of 55.6 ps across the unit, and 210.7 ps at most from a tile's clock pin to its flip-flops. Sign-off's mean of 219.4 ps for the tile (signoff-tile-2) is taken over its port registers and includes the port's driving cell, and is therefore not comparable with the script's range. The specification's limits are 650 ps from the ``clk`` pin to any flip-flop and 120 ps of skew across the unit.
 
 Port budgets
 ------------
@@ -190,7 +190,7 @@ Every flip-flop is a scan flip-flop, and every chain shifts on ``clk``. ``scan_m
 
 The block has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k passes through chain k mod 2 of tile k/2 (rounded down), then through a lock-up latch on ``clk`` that is open while ``clk`` is low (``scan_lockup0`` to ``scan_lockup15``, each a ``DLLx1_ASAP7_75t_L``), and then through a segment of the top-level registers stitched by placement. The segment of chain 0 is the APB domain's registers, so ``scan_out[0]`` is driven from that domain. No chain ends on the first stage of a synchronizer. Each tile has two internal chains.
 
-The lengths of the 16 chains are (figure from the release run), and those of the tile's two chains (figure from the release run). Each scan flip-flop passes its data on from its inverting output, and whether a chain inverts therefore depends on its length and buffers. The order and the polarity of each chain are to be traced from the final netlist of the release. The project's scan shift simulation traces them and shifts a pattern through each chain of both levels with only ``clk`` toggling.
+The 16 chains are 3,019 (chain 0) and 3,124 to 3,126 flip-flops long, each with one lock-up latch, and the tile's two chains 2,923 and 2,924 (the project's scan shift simulation on the layouts of signoff-top-2). Each scan flip-flop passes its data on from its inverting output, and whether a chain inverts therefore depends on its length and buffers. The order and the polarity of each chain are to be traced from the final netlist of the release. The project's scan shift simulation traces them and shifts a pattern through each chain of both levels with only ``clk`` toggling.
 
 Power
 -----
@@ -258,10 +258,8 @@ The views serve as follows:
 Known limits and open items
 ---------------------------
 
-This is the state at the time of writing, and it is to be updated from the release run.
-
-The block is not signed off. The tile passed its whole sign-off (run signoff-tile-1). The top's first whole run (signoff-top-1) failed on static drop on VDD, 2.39% of the supply against the top's share, worst at a clock buffer at the west end of the spine. Summed over both levels at 1.25 times the workload's power this is 3.28% on VDD against the specification's 3% (runs signoff-tile-ir and signoff-top-1), and VSS passes. The grid described in *Nisida-RMU plan*, section "Power grid", replaces the one of that run, and its drop on VDD is (figure from the release run). Run signoff-top-1 was also made without recording its figures, and the top has no recorded sign-off figures yet.
+Both levels are signed off (runs signoff-tile-2 and signoff-top-2). The top's static drop is 1.094% on VDD and 0.963% on VSS, and the tile's 0.235% and 0.240%, at the workload's power, which sums to 1.66% and 1.50% at 1.25 times that power against the specification's 3%. No release has been made yet.
 
 The top's Liberty views differ from OpenSTA's timing of the top by up to 5.8 ps (slow), 4.1 ps (typical) and 3.2 ps (fast) in the hold constraints, and in one setup constraint at the typical corner, of the APB inputs ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and ``apb_pwdata``. The router's timer, which writes the views, reads the early delay of some of the kit's AOI22 cells on these paths faster than OpenSTA does, by 4.2 ps at one AOI22x1 (A2 to Y, falling) with the same input slew and load. All other figures of both levels agree within the tolerance above. Views written on the router's extraction differ from OpenSTA's timing on sign-off's extraction by up to 6.4 ps at the tile's ports (slow corner), and views written with ``VIEW_PARASITICS=signoff`` agree with it within 0.9 ps. Views for release are therefore written with sign-off's extraction.
 
-The DRC of both levels reports markers only in rules that stock ASAP7 blocks also break (28,835 at the tile in run signoff-tile-1, 149,198 in 12 rules at the top in run signoff-top-1). Electromigration is not judged, because the kit gives no current-density rule. The figures left open in these notes (the mean clock arrival at each corner, the chain lengths and the drop of the present grid) come from the release run.
+The DRC of both levels reports markers only in rules that stock ASAP7 blocks also break (28,835 at the tile in run signoff-tile-2, 187,922 in 12 rules at the top in run signoff-top-2). Electromigration is not judged, because the kit gives no current-density rule. The top's hold is thinnest at the header inputs (+2.6 ps at FF in signoff-top-2), whose budget has a minimum input delay of 0 ps. The upstream parser must therefore not change ``hdr_valid`` or ``hdr_data`` before the mean clock arrival at the unit's registers.

@@ -15,6 +15,13 @@ signoff-top-1        fe961a5    sign-off      +48.5     0       +5.4        0   
 signoff-top-fix      678a592    structure,    n/a       n/a     n/a         n/a        n/a         pass
                                 crossings
 metrics-1            fe961a5    own checks    +26.0     0       +7.3        n/a        n/a         flat, both levels
+route-2 tile         58f3b0d    routed        +24.8     0       +9.1        0          0 (router)  3,790 (same as route-1)
+route-2 top          58f3b0d    routed        +33.8     0       +7.8        0          0 (router)  42,587, new grid
+signoff-top-ir       8fe5e4d    power, IR     n/a       n/a     n/a         n/a        n/a         IR 1.09%, pass
+ci-1                 36de4c8    CI            n/a       n/a     n/a         n/a        n/a         1,304 s, pass
+signoff-tile-2       1bc2da5    sign-off      +37.6     0       +8.0        0          0 (deck)    3,764.1, PASS
+signoff-top-2        b724144    sign-off      +40.5     0       +2.6        0          0 (deck)    3,468.5 own, PASS
+metrics-2            b724144    own checks    +37.6     0       +8.0        n/a        n/a         flat, both levels
 ===================  =========  ============  ========  ======  ==========  =========  ==========  ====================
 
-Records: sizing.rst (first synthesis and ``ENTRIES``), place.rst (placement of both levels), route.rst (clock trees, routing and GDS), signoff.rst (sign-off runs and the project's own checks). runs/signoff.csv holds the figures that the tile's whole run recorded.
+Records: sizing.rst (first synthesis and ``ENTRIES``), place.rst (placement of both levels), route.rst (clock trees, routing and GDS), power.rst (the top's static drop and the grid redesign), signoff.rst (sign-off runs), closure.rst (each class of miss and the project's own checks on the closing layouts), ci.rst (CI's wall time). runs/signoff.csv holds the figures that signoff-tile-2 and signoff-top-2 recorded. The route-2 rows are the flow's own final reports, the sign-off rows sign-off's figures.

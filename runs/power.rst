@@ -60,7 +60,7 @@ unit at 1.25 times the power, VDD        3.28%        1.66%        3% (aim 2.7%)
 unit at 1.25 times the power, VSS        2.37%        1.50%        3% (aim 2.7%)
 =======================================  ===========  ===========  =============
 
-The unit rows are ``scripts/metrics/ir_total.py`` on the tile's IR run (signoff-tile-ir) and the top's. The worst point stays at the spine's west end, now at less than half the drop.
+The unit rows are ``scripts/metrics/ir_total.py`` on the tile's IR run (signoff-tile-ir) and the top's. The whole runs signoff-tile-2 and signoff-top-2 on the same layouts read the same: 0.235% and 0.240% in the tile, 1.094% and 0.963% at the top, and 1.66% and 1.50% for the unit (``make metrics-ir``, run metrics-2). The worst point stays at the spine's west end, now at less than half the drop.
 
 The largest currents away from the tiles at the workload's power are 1.19 mA in an M9 segment (VSS, x = 82.79 um), 1.16 mA in an M8 segment (VDD, y = 130.30 um) and 0.39 mA in an M7 segment (VDD, x = 36.83 um). The analysis lumps each tile's power near its middle, so currents over the tiles are not those of the real grid (R17). The kit gives no current-density rule for ASAP7, so electromigration is not judged.
 
@@ -74,12 +74,12 @@ Top before (signoff-top-1):
 .. image:: drop_top_before_VDD.png
 .. image:: drop_top_before_VSS.png
 
-Top after (signoff-top-ir):
+Top after (signoff-top-2):
 
 .. image:: drop_top_after_VDD.png
 .. image:: drop_top_after_VSS.png
 
-Tile, fed at the M7 crossings (signoff-tile-ir):
+Tile, fed at the M7 crossings (signoff-tile-2):
 
 .. image:: drop_tile_VDD.png
 .. image:: drop_tile_VSS.png

@@ -1,8 +1,26 @@
 name,figure,value
+rmu,bench_latency_cycles,8
+rmu,bench_lookups_per_cycle,1
+rmu,bench_workload_end_ns,55751.7
+rmu,bench_workload_start_ns,53532.3
+rmu,cell_area_um2,3468.54
+rmu,core_area_um2,72900
+rmu,die_area_um2,74071.1
+rmu,excepted_endpoints,182
+rmu,exceptions,9
+rmu,hold_slack_ns,0.002583
+rmu,lookups_per_ns,1.35007
+rmu,max_delays_ns,0.74
+rmu,period_ns,0.7407
+rmu,power_mw,64.5356
+rmu,setup_slack_ns,0.040492
+rmu,synth_cells,14111
+rmu,timed_endpoints,17565
+rmu,wire_length_um,439517
 rmu_tile,bench_latency_cycles,8
 rmu_tile,bench_lookups_per_cycle,1
-rmu_tile,bench_workload_end_ns,46535.7
-rmu_tile,bench_workload_start_ns,44316.3
+rmu_tile,bench_workload_end_ns,55751.7
+rmu_tile,bench_workload_start_ns,53532.3
 rmu_tile,cell_area_um2,3764.15
 rmu_tile,core_area_um2,4562.61
 rmu_tile,die_area_um2,4876.84
@@ -10,7 +28,7 @@ rmu_tile,excepted_endpoints,0
 rmu_tile,exceptions,1
 rmu_tile,hold_slack_ns,0.008042
 rmu_tile,period_ns,0.7407
-rmu_tile,power_mw,5.12587
+rmu_tile,power_mw,5.17823
 rmu_tile,setup_slack_ns,0.037642
 rmu_tile,synth_cells,16485
 rmu_tile,timed_endpoints,29590

@@ -1,8 +1,75 @@
 Sign-off runs
 =============
 
-Tile, run signoff-tile-1
+Tile, run signoff-tile-2
 ------------------------
+
+``signoff run signoff/rmu_tile.toml -j 10 --record``, started at commit 1bc2da5 on the tile rebuilt by ``make route`` (byte-identical to the layout of signoff-tile-1), with the testbench of 1bc2da5 and the IR feed points at the top's M7 crossings. 22 minutes. Verdict: **SIGNOFF PASS** (27 checks passed; frozen, macros, antenna, rebuilt, levels, faults and record not applicable). runs/signoff.csv holds its figures.
+
+::
+
+   PASS  slack        30 of 30 items passed, 166 s
+   PASS  drc          3 of 3 items passed, 997 s
+   PASS  mutants      2 of 2 items passed, 1058 s
+   PASS  ir           2 of 2 items passed, 1295 s
+   SIGNOFF PASS rmu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+setup slack, func SS              +37.6 ps
+hold slack, FF                    +8.0 ps in both modes (SS +29.6 ps)
+clock latency, skew               219.4 ps mean at SS, 23.7 ps skew
+port skew, clock slew at TT       15.3 ps, 26.3 ps
+cells, area                       16,485 synthesized, 3,764.1 um2 placed
+die area                          4,876.8 um2 (goal at most 4,877)
+power (TT, peak workload)         5.18 mW
+static drop VDD / VSS             0.235% / 0.240% (limit 0.5%), fed at the M7 crossings
+DRC                               0 violations (28,835 markers in rules that a stock block also breaks)
+mutants                           30 of 30 and 20 of 20 control mutants caught
+coverage                          100% of lines (86) and branches (15)
+RTL simulation                    23.3 s for the nine bench runs
+================================  ==========================================
+
+Top, run signoff-top-2
+----------------------
+
+``signoff run signoff/rmu.toml -j 12 --record``, started at commit b724144 on the top rebuilt with the redesigned grid, with the tile of signoff-tile-2 as its macro. The inputs that the report lists are the same files as for signoff-tile-2. 29 minutes. Verdict: **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, faults and record not applicable). runs/signoff.csv holds its figures.
+
+::
+
+   PASS  slack        36 of 36 items passed, 323 s
+   PASS  ir           2 of 2 items passed, 1281 s
+   PASS  mutants      2 of 2 items passed, 1752 s
+           note: survivor 90 (control): rtl/top/rmu_config.sv:92: '!request_seen' stuck at 1 in 'request_sync && !request_seen', in the logic of u_config.accept
+   PASS  drc          3 of 3 items passed, 1761 s
+           note: 187922 markers lie in 12 rules that stock blocks break too, and are not judged
+   SIGNOFF PASS rmu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+setup slack, func SS              +40.5 ps
+hold slack, FF                    +2.6 ps func, +3.8 ps shift (SS +24.5 ps)
+clock latency, skew               377.6 ps mean at SS, 75.4 ps over the top's own registers
+port skew, clock slew at TT       44.8 ps in shift (28.9 ps in func, limit 37.0), 46.8 ps
+cells, area                       14,111 synthesized, 3,468.5 um2 of the top's own cells placed
+die area                          74,071 um2 (goal at most 74,072)
+power (TT, peak workload)         64.5 mW for the unit
+static drop VDD / VSS             1.094% / 0.963% (limit 1.9%), fed along the bump pads
+wiring                            439,517 um of signal wire, 329,217 vias, no router violation
+DRC                               0 violations (187,922 markers in 12 rules that stock blocks also break)
+mutants                           30 of 30 and 19 of 20 control mutants caught
+lookups                           1.0 a cycle, 1.35 a ns, latency 8 cycles
+================================  ==========================================
+
+The record of each class of miss of the first pass, and the project's own checks on these layouts (run metrics-2), is runs/closure.rst.
+
+Earlier runs
+------------
+
+Tile, run signoff-tile-1
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/rmu_tile.toml -j 4 --record`` on the tile's routed layout of commit 8d98a26 (RTL of 314d669, testbench of 53ebb6e), 47 minutes. Verdict: **SIGNOFF PASS** (26 checks passed; frozen, macros, antenna, rebuilt, levels, goals, faults and record not applicable). runs/signoff.csv holds the figures it recorded.
 
@@ -32,7 +99,7 @@ Excerpt of the verdict::
 That run fed the IR analysis at the tile's whole M6 pins, because it started before the configuration named the feed points where the top's M7 straps cross the M6 straps. The drop with those feed points is run separately below.
 
 Tile, run signoff-tile-ir
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/rmu_tile.toml --only power,ir`` on the same layout with the configuration of fe961a5, which feeds each rail only where the top's M7 straps cross the tile's M6 straps (115 VDD and 110 VSS points, written by scripts/tile_feed_points.py). The drop along M6 between crossings now counts in the tile's share.
 
@@ -46,7 +113,7 @@ VSS            0.230%               0.240%
 Both are within the tile's 0.5%. Power on the peak workload was 5.18 mW at TT.
 
 Top, run signoff-top-1
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/rmu.toml -j 4 -D top_build=build/top2 --out build/signoff/rmu.final`` on the top rebuilt after the APB fix (RTL of 314d669, flow and configuration of fe961a5), with the routed tile of signoff-tile-1 as its macro, 84 minutes. The testbench was being strengthened while the run went on, so its function checks ran on versions of tb/rmu_tb.sv between 53ebb6e and 21bfb2c. Verdict: **SIGNOFF FAIL** (26 passed; failed: structure, crossings, ir, record; not applicable: frozen, antenna, rebuilt, faults).
 
