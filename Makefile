@@ -57,9 +57,10 @@ check: function route
 
 # whole sign-off, tile first
 # the hand-off views are written first because sign-off compares them with the
-# committed ones. SIGNOFF_FLAGS takes --record or --release.
+# committed ones, and the tile's slow view check gives a planted fault its input.
+# SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
-signoff: route view-files
+signoff: route view-files check-views-tile-slow
 	signoff run signoff/rmu_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/rmu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) metrics check-scan check-reset
