@@ -100,3 +100,10 @@ name = "view_arc_shifted"
 build = "sh tests/cases/plant.sh shifted_arc"
 command = "sh tests/cases/check.sh views"
 says = "FAIL  key_a[0] setup_rising"
+
+[[fault]]
+name = "utilization_low"
+build = "sh tests/cases/plant.sh small_synthesis"
+command = "sh tests/cases/check.sh utilization"
+says = "FAIL  starting utilization"
+needs = ["build/tile/final.def"]

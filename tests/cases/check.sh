@@ -19,6 +19,8 @@ case $1 in
     make -s check-scan-design ;;
   reset)
     make -s check-reset-design ;;
+  utilization)
+    openroad -python -exit scripts/metrics/utilization.py build/tile/final.def build/tile/cells.txt ;;
   slvt)
     python3 scripts/metrics/slvt_share.py build/tile/final.v build/top/final.v ;;
   channels)

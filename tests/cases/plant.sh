@@ -61,6 +61,11 @@ case $fault in
       --module rmu --port res_valid --output build/top/final.v.new
     replace build/top/final.v ;;
 
+  # the synthesized area of the tile taken as 80% of what synthesis gave
+  small_synthesis)
+    awk '/ cells$/ && NF == 3 { $2 = sprintf("%.3f", $2 * 0.8) } { print }' build/tile/cells.txt > build/tile/cells.txt.new
+    replace build/tile/cells.txt ;;
+
   # every regular-Vt cell of the top's netlist swapped for its SLVT twin
   slvt)
     sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /g' build/top/final.v > build/top/final.v.new
