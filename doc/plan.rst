@@ -136,7 +136,7 @@ west   ``hdr_valid``, ``hdr_ready``                               2      at the 
 west   ``clk``, ``rst_n``, ``em_hit``, ``em_action``              23     at the spine
 east   ``res_valid``, ``res_hit``                                 2      at the spine
 east   ``res_action``, ``res_source``, ``res_entry``              30     beside the spine
-east   ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``      34     north and south of the result pins
+east   ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``      34     south of the result pins
 south  ``pclk``, ``presetn``                                      2      west end
 south  ``apb_*``                                                  85     west end, beside the APB slave
 =====  =========================================================  =====  ======================================
@@ -168,15 +168,15 @@ Clocks
 
 ``clk`` enters on the west edge at the spine. Its tree is a trunk along the spine, balanced to the eight tile clock pins and to the top-level registers.
 
-================================  ============  =========================
-Figure                            Plan          Specification's limit
-================================  ============  =========================
-insertion inside a tile           280 ps        380 ps
+================================  ============  =========================  =====================
+Figure                            Plan          Specification's limit      Built (metrics-2)
+================================  ============  =========================  =====================
+insertion inside a tile           280 ps        380 ps                     210.7 ps
 ``clk`` pin to tile clock pins    250 ps
-``clk`` pin to any flip-flop      about 560 ps  650 ps
-skew within a tile                60 ps         60 ps
-skew across the unit              120 ps        120 ps
-================================  ============  =========================
+``clk`` pin to any flip-flop      about 560 ps  650 ps                     387.2 ps
+skew within a tile                60 ps         60 ps                      23.7 ps
+skew across the unit              120 ps        120 ps                     55.6 ps
+================================  ============  =========================  =====================
 
 The mean arrival at the tile registers is 250 + 280 = 530 ps, and the latest tile register is at about 530 + 30 = 560 ps, which leaves 90 ps below the 650 ps limit. The top's registers are balanced to the same mean and lie, with the tile registers, within the 120 ps unit skew. The port registers are also clocked at the mean, because sign-off counts the port budgets from the mean clock arrival at the unit's registers (see Budgets). The neighbouring units of the stage are built to the same insertion delay, so their port timing meets this unit's at that mean. The skew report lists the arrival of every port register against the mean.
 
