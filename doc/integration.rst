@@ -258,7 +258,7 @@ The views serve as follows:
 Known limits and open items
 ---------------------------
 
-Both levels are signed off (runs signoff-tile-2 and signoff-top-2). The top's static drop is 1.094% on VDD and 0.963% on VSS, and the tile's 0.235% and 0.240%, at the workload's power, which sums to 1.66% and 1.50% at 1.25 times that power against the specification's 3%. No release has been made yet.
+Both levels are signed off (runs signoff-tile-2 and signoff-top-2). The top's static drop is 1.094% on VDD and 0.963% on VSS, and the tile's 0.235% and 0.240%, at the workload's power, which sums to 1.66% and 1.50% at 1.25 times that power against the specification's 3%. Release 1.0 was made from commit f81069c, with both levels signed off under ``--release`` (run record *Release 1.0*).
 
 The top's Liberty views differ from OpenSTA's timing of the top by up to 5.8 ps (slow), 4.1 ps (typical) and 3.2 ps (fast) in the hold constraints, and in one setup constraint at the typical corner, of the APB inputs ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and ``apb_pwdata``. The router's timer, which writes the views, reads the early delay of some of the kit's AOI22 cells on these paths faster than OpenSTA does, by 4.2 ps at one AOI22x1 (A2 to Y, falling) with the same input slew and load. All other figures of both levels agree within the tolerance above. Views written on the router's extraction differ from OpenSTA's timing on sign-off's extraction by up to 6.4 ps at the tile's ports (slow corner), and views written with ``VIEW_PARASITICS=signoff`` agree with it within 0.9 ps. Views for release are therefore written with sign-off's extraction.
 
