@@ -39,6 +39,11 @@ The top's thinnest hold is at the header inputs, whose minimum input delay is 0 
 
 The top was built and signed off against the tile's flow views, which carry the layout tool's forecast of sign-off. The view check of the hand-off views found them pessimistic in both directions at the tile's ports (``match_hit`` clock to output 407 ps late and 318 ps early in the slow view, against 373 and 350 ps in OpenSTA). The top's own figures at the tile boundary therefore carry extra margin, and flat timing over both netlists and both levels' sign-off parasitics (``make metrics-timing``, run metrics-2) is the true reading there. Flat hold is +8.0 ps at FF in both modes and flat setup +37.6 ps at SS, both inside a tile and with no failing endpoint across 172,991 instances. No violation was left, so the ECO stage had nothing to mend after routing.
 
+Routing after the grid change
+-----------------------------
+
+The new grid leaves M1 to M7 where they were, so the top's routing was read again for any change. The first global route had 46 gcell edges over the adjusted capacity by 46 tracks, and 32 by 32 after repair, all with free tracks left (before the change 49 by 55, and 67 by 72). Detailed routing went from 5,330 violations to none in seven passes. The top has 439,517 um of signal wire against 434,410 um before, and the slack at each stage of the flow moved by no more than the run-to-run spread (final setup +33.8 ps and FF hold +7.8 ps in the flow's own report, against +45.5 and +11.8 ps before).
+
 Electrical and clocks
 ---------------------
 
