@@ -42,7 +42,7 @@ The top was built and signed off against the tile's flow views, which carry the 
 Routing after the grid change
 -----------------------------
 
-The new grid leaves M1 to M7 where they were, so the top's routing was read again for any change. The first global route had 46 gcell edges over the adjusted capacity by 46 tracks, and 32 by 32 after repair, all with free tracks left (before the change 49 by 55, and 67 by 72). Detailed routing went from 5,330 violations to none in seven passes. The top has 439,517 um of signal wire against 434,410 um before, The flow's own final report reads setup +33.8 ps and FF hold +7.8 ps, against +45.5 and +11.8 ps before, and sign-off reads +40.5 and +2.6 ps against +48.5 and +5.4 ps. The placement and routing differ from those of the first pass, which was built from an earlier netlist and grid, and the worst paths are still the lock-up latch's D input and the header inputs.
+The new grid leaves M1 to M7 where they were, so the top's routing was read again for any change. The first global route had 46 gcell edges over the adjusted capacity by 46 tracks, and 32 by 32 after repair, all with free tracks left (before the change 49 by 55, and 67 by 72). Detailed routing went from 5,330 violations to none in seven passes. The top has 439,517 um of signal wire against 434,410 um before, The flow's own final report reads setup +33.8 ps and FF hold +7.8 ps, against +45.5 and +11.8 ps before, and sign-off reads +40.5 and +2.6 ps against +48.5 and +5.4 ps. The placement and routing differ from those of the first pass, and the worst paths are still the lock-up latch's D input and the header inputs.
 
 Electrical and clocks
 ---------------------
