@@ -207,7 +207,7 @@ y / x (um)   36.08   86.08   136.08  186.08  236.08
 36.08        VDD     VSS     VDD     VSS     VDD
 ===========  ======  ======  ======  ======  ======
 
-The top's grid stage writes the bump map to ``bumps.csv`` in the top's build folder, one bump a line under the header ``net,x_um,y_um,pad_um``: the net, the centre of the bump in um from the die's lower-left corner and the side of its pad in um. ``make bump-map`` draws it as ``bumps.png`` beside it, with the die outline, the tile outlines in grey, VDD pads in red and VSS pads in blue.
+The top's grid stage writes the bump map to ``bumps.csv`` in the top's build folder, and a copy is kept in views as ``rmu/rmu_bumps.csv``, one bump a line under the header ``net,x_um,y_um,pad_um``: the net, the centre of the bump in um from the die's lower-left corner and the side of its pad in um. ``make bump-map`` draws it as ``bumps.png`` beside it, with the die outline, the tile outlines in grey, VDD pads in red and VSS pads in blue.
 
 M8 and M9 carry power alone over the whole core. ``VDD`` and ``VSS`` are pins on M9 in the top's LEF view. Straps of both nets pass under each pad, three of each, and the connection from a pad down to M9 must land only on the three straps of the pad's net. The block draws no Pad layer. The pad, its V9 arrays and the Pad layer's density (at least 20% over 100 um windows in the kit's LEF, where a 16 um pad at a 50 um pitch covers 10.2%) belong to the package design. The block's IR runs feed each rail along the full length of its three straps under the pad, which is the model for a square pad landing on them. The widths, pitches and offsets of each layer of both grids, and the via arrays between them, are given in *Nisida-RMU plan*, section "Power grid".
 

@@ -106,6 +106,11 @@ built = "build/views/rmu/*.lef"
 committed = "views/rmu/*.sdc"
 built = "build/views/rmu/*.sdc"
 
+# the bump map, written by the top's grid stage
+[[rebuilt]]
+committed = "views/rmu/rmu_bumps.csv"
+built = "build/top/bumps.csv"
+
 # the project's own checks, each failing on a fault planted in the build
 [[fault]]
 name = "floorplan_channel"
