@@ -23,6 +23,7 @@ signoff-tile-2       1bc2da5    sign-off      +37.6     0       +8.0        0   
 signoff-top-2        b724144    sign-off      +40.5     0       +2.6        0          0 (deck)    3,468.5 own, PASS
 metrics-2            b724144    own checks    +37.6     0       +8.0        n/a        n/a         flat, both levels
 release-1.0          f81069c    release       +40.5     0       +2.6        0          0 (deck)    both levels PASS
+ci-2                 98b7d0a    CI            n/a       n/a     n/a         n/a        n/a         983 s, pass
 ===================  =========  ============  ========  ======  ==========  =========  ==========  ====================
 
 Records: sizing.rst (first synthesis and ``ENTRIES``), place.rst (placement of both levels), route.rst (clock trees, routing and GDS), power.rst (the top's static drop and the grid redesign), signoff.rst (sign-off runs), closure.rst (each class of miss and the project's own checks on the closing layouts), ci.rst (CI's wall time), release-1.0.rst (the release). runs/signoff.csv holds the figures that signoff-tile-2 and signoff-top-2 recorded. The route-2 rows are the flow's own final reports, the sign-off rows sign-off's figures.

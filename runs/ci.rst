@@ -1,7 +1,9 @@
 CI wall time
 ============
 
-CI runs ``.ci/run``, which installs its packages and calls the README's test command, ``make -j3 check SIGNOFF_CORES=5``, with an empty HOME. It was timed on a fresh clone of commit 36de4c8 with an empty build folder (a real folder inside the clone, not a link), on this 15-core machine while other runs used about half of its cores.
+CI runs ``.ci/run``, which installs its packages and calls the README's test command, ``make -j3 check SIGNOFF_CORES=5``, with an empty HOME. It was timed twice on a fresh clone with an empty build folder (a real folder inside the clone, not a link) on this 15-core machine. Run ci-1, at commit 36de4c8 before the testbench was strengthened, shared the machine with other runs that used about half of its cores. Run ci-2, at commit 98b7d0a with the bench and configuration of release 1.0, had the machine to itself.
+
+Run ci-1:
 
 =======================  =====================================================================  ==========
 Step                     What ran                                                               Finished
@@ -17,6 +19,8 @@ after routing            routed check and its faults, equivalence of both final 
                          faults, scan shift and reset simulations with their faults
 =======================  =====================================================================  ==========
 
-The whole call took 1,304 s and exited 0. The routed top DEF of the clone was identical to that of the development build (same MD5), so the flow repeats exactly at its pinned thread counts. The limit for a CI run is three hours, and the aim is under two. The run above leaves a wide margin for a slower runner, and the steps that bound it are the top's mutants and the top's layout, which run side by side.
+Run ci-2 took 983 s and exited 0. The tile's layout was done after 3:31 and the top's after 10:00, the tile's function checks after 6:56 (mutants 413 s) and the top's after 12:10 (mutants 726 s), and the checks after routing ended at 16:23.
+
+The call of ci-1 took 1,304 s and exited 0. The routed top DEF of the clone was identical to that of the development build (same MD5), so the flow repeats exactly at its pinned thread counts. The limit for a CI run is three hours, and the aim is under two. The run above leaves a wide margin for a slower runner, and the steps that bound it are the top's mutants and the top's layout, which run side by side.
 
 Not covered by CI: the whole sign-off runs (about an hour and a half for the top, most of it DRC), the power and IR checks, the project's metrics, and the lock comparison, which needs the locked limits beside the checkout.
