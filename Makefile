@@ -56,11 +56,12 @@ check: function route
 	$(MAKE) check-routed early check-floorplan equiv check-scan check-reset
 
 # whole sign-off, tile first
-# the hand-off views are written first because sign-off compares them with the
-# committed ones, and the tile's slow view check gives a planted fault its input.
-# SIGNOFF_FLAGS takes --record or --release.
+# the hand-off views are written and every Liberty view of both levels is checked
+# at every corner first: sign-off compares the views with the committed ones, and
+# the slow views' checks give planted faults their input. SIGNOFF_FLAGS takes
+# --record or --release.
 SIGNOFF_FLAGS ?=
-signoff: route view-files check-views-tile-slow
+signoff: route view-files check-views
 	signoff run signoff/rmu_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/rmu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) metrics check-scan check-reset

@@ -209,141 +209,142 @@ def read_timing(path):
     return header, clocks, blocks, ports
 
 
-if len(sys.argv) < 3:
-    stop("usage: check_views.py VIEW.lib PORTS.tsv [BLOCK_VIEW.lib ...]")
-view_path, timing_path = sys.argv[1:3]
-library_name, _, pins = read_view(view_path)
-header, clocks, blocks, ports = read_timing(timing_path)
-block_views = {}
-for path in sys.argv[3:]:
-    _, cell, block_pins = read_view(path)
-    block_views[cell] = block_pins
-if int(header["unannotated"]) != 0:
-    stop(f"{timing_path}: {header['unannotated']} drivers without parasitics")
+if __name__ == "__main__":
+    if len(sys.argv) < 3:
+        stop("usage: check_views.py VIEW.lib PORTS.tsv [BLOCK_VIEW.lib ...]")
+    view_path, timing_path = sys.argv[1:3]
+    library_name, _, pins = read_view(view_path)
+    header, clocks, blocks, ports = read_timing(timing_path)
+    block_views = {}
+    for path in sys.argv[3:]:
+        _, cell, block_pins = read_view(path)
+        block_views[cell] = block_pins
+    if int(header["unannotated"]) != 0:
+        stop(f"{timing_path}: {header['unannotated']} drivers without parasitics")
 
-failures = []
-compared = 0
-worst = (0.0, "")
-
-
-def compare(port, what, view, timing):
-    global compared, worst
-    compared += 1
-    allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(timing))
-    difference = view - timing
-    if abs(difference) > abs(worst[0]):
-        worst = (difference, f"{port} {what}")
-    if abs(difference) > allowed:
-        failures.append(f"{port} {what}: view {view:.2f} ps, timing {timing:.2f} ps, "
-                        f"off by {difference:+.2f} (allowed {allowed:.2f})")
+    failures = []
+    compared = 0
+    worst = (0.0, "")
 
 
-def arcs_of(port, kind, related, early=None):
-    found = [arc for arc in pins[port]["arcs"] if arc["type"] == kind and arc["related"] == related
-             and (early is None or arc["early"] == early)]
-    if len(found) != 1:
-        failures.append(f"{port} {kind}{' early' if early else ''} to {related}: "
-                        f"{len(found)} arcs in the view, one expected")
-        return None
-    return found[0]["tables"]
+    def compare(port, what, view, timing):
+        global compared, worst
+        compared += 1
+        allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(timing))
+        difference = view - timing
+        if abs(difference) > abs(worst[0]):
+            worst = (difference, f"{port} {what}")
+        if abs(difference) > allowed:
+            failures.append(f"{port} {what}: view {view:.2f} ps, timing {timing:.2f} ps, "
+                            f"off by {difference:+.2f} (allowed {allowed:.2f})")
 
 
-def table(port, tables, name):
-    if name not in tables:
-        failures.append(f"{port}: no {name} table")
-        return None
-    return tables[name]
+    def arcs_of(port, kind, related, early=None):
+        found = [arc for arc in pins[port]["arcs"] if arc["type"] == kind and arc["related"] == related
+                 and (early is None or arc["early"] == early)]
+        if len(found) != 1:
+            failures.append(f"{port} {kind}{' early' if early else ''} to {related}: "
+                            f"{len(found)} arcs in the view, one expected")
+            return None
+        return found[0]["tables"]
 
 
-clock_ports = {clock["port"] for clock in clocks.values()}
-for port in sorted(set(pins) - set(ports) - clock_ports):
-    failures.append(f"{port}: in the view but not a port of {header['design']}")
+    def table(port, tables, name):
+        if name not in tables:
+            failures.append(f"{port}: no {name} table")
+            return None
+        return tables[name]
 
-# clock pins: clock tree paths against the registers' earliest and latest arrivals
-for name, clock in sorted(clocks.items()):
-    port = clock["port"]
-    if port not in pins:
-        failures.append(f"{port}: clock port missing from the view")
-        continue
-    point = {"input_net_transition": clock["slew"], "related_pin_transition": clock["slew"]}
-    early, late = clock["early"], clock["late"]
-    for block in blocks:
-        if block["clock"] != name:
+
+    clock_ports = {clock["port"] for clock in clocks.values()}
+    for port in sorted(set(pins) - set(ports) - clock_ports):
+        failures.append(f"{port}: in the view but not a port of {header['design']}")
+
+    # clock pins: clock tree paths against the registers' earliest and latest arrivals
+    for name, clock in sorted(clocks.items()):
+        port = clock["port"]
+        if port not in pins:
+            failures.append(f"{port}: clock port missing from the view")
             continue
-        view = block_views.get(block["cell"])
-        if view is None:
-            stop(f"{block['pin']}: no view of {block['cell']} given for its clock tree")
-        pin = block["pin"].rsplit("/", 1)[1]
-        if pin not in view:
-            stop(f"{block['pin']}: no pin {pin} in the view of {block['cell']}")
-        paths = {arc["type"]: arc["tables"].get("cell_rise") for arc in view[pin]["arcs"]}
-        if not paths.get("min_clock_tree_path") or not paths.get("max_clock_tree_path"):
-            stop(f"{block['cell']}: no clock tree paths in its view")
-        early = min(early, block["early"] + paths["min_clock_tree_path"].at({"input_net_transition": block["early_slew"]}))
-        late = max(late, block["late"] + paths["max_clock_tree_path"].at({"input_net_transition": block["late_slew"]}))
-    for kind, figure in (("min_clock_tree_path", early), ("max_clock_tree_path", late)):
-        found = [arc for arc in pins[port]["arcs"] if arc["type"] == kind]
-        if len(found) != 1 or "cell_rise" not in found[0]["tables"]:
-            failures.append(f"{port}: no single {kind} with a rise table")
-            continue
-        compare(port, kind, found[0]["tables"]["cell_rise"].at(point), figure)
+        point = {"input_net_transition": clock["slew"], "related_pin_transition": clock["slew"]}
+        early, late = clock["early"], clock["late"]
+        for block in blocks:
+            if block["clock"] != name:
+                continue
+            view = block_views.get(block["cell"])
+            if view is None:
+                stop(f"{block['pin']}: no view of {block['cell']} given for its clock tree")
+            pin = block["pin"].rsplit("/", 1)[1]
+            if pin not in view:
+                stop(f"{block['pin']}: no pin {pin} in the view of {block['cell']}")
+            paths = {arc["type"]: arc["tables"].get("cell_rise") for arc in view[pin]["arcs"]}
+            if not paths.get("min_clock_tree_path") or not paths.get("max_clock_tree_path"):
+                stop(f"{block['cell']}: no clock tree paths in its view")
+            early = min(early, block["early"] + paths["min_clock_tree_path"].at({"input_net_transition": block["early_slew"]}))
+            late = max(late, block["late"] + paths["max_clock_tree_path"].at({"input_net_transition": block["late_slew"]}))
+        for kind, figure in (("min_clock_tree_path", early), ("max_clock_tree_path", late)):
+            found = [arc for arc in pins[port]["arcs"] if arc["type"] == kind]
+            if len(found) != 1 or "cell_rise" not in found[0]["tables"]:
+                failures.append(f"{port}: no single {kind} with a rise table")
+                continue
+            compare(port, kind, found[0]["tables"]["cell_rise"].at(point), figure)
 
-for port, entry in sorted(ports.items()):
-    if port not in pins:
-        failures.append(f"{port}: missing from the view")
-        continue
-    if pins[port]["direction"] != entry["direction"]:
-        failures.append(f"{port}: {pins[port]['direction']} in the view, {entry['direction']} in the design")
-        continue
-    timed = set()
-    for reach in entry["clocks"]:
-        clock = clocks.get(reach["clock"])
-        if clock is None:
-            stop(f"{timing_path}: {port} names clock {reach['clock']} without a clock line")
-        if reach["edge"] != "^":
-            failures.append(f"{port}: timed against the falling edge of {reach['clock']}, which this check does not read")
+    for port, entry in sorted(ports.items()):
+        if port not in pins:
+            failures.append(f"{port}: missing from the view")
             continue
-        related = clock["port"]
-        point = {"related_pin_transition": clock["slew"], "constrained_pin_transition": reach["slew"],
-                 "input_net_transition": clock["slew"],
-                 "total_output_net_capacitance": pins[port]["capacitance"] + reach["load"]}
-        if entry["direction"] == "input":
-            # required times count from the clock edge at the clock port, the
-            # setup constraint back from the next one
-            checks = (("setup_rising", 1, lambda required: clock["period"] - required),
-                      ("hold_rising", 0, lambda required: required))
-            for kind, side, constraint in checks:
-                if reach["rise"][side] is None and reach["fall"][side] is None:
-                    continue
-                tables = arcs_of(port, kind, related)
-                timed.add((kind, related, None))
-                if tables is None:
-                    continue
-                for transition in ("rise", "fall"):
-                    required = reach[transition][side]
-                    found = table(port, tables, f"{transition}_constraint")
-                    if required is not None and found is not None:
-                        compare(port, f"{kind} {transition}", found.at(point), constraint(required))
-        else:
-            for early, side in ((False, 1), (True, 0)):
-                tables = arcs_of(port, "rising_edge", related, early)
-                timed.add(("rising_edge", related, early))
-                if tables is None:
-                    continue
-                for transition in ("rise", "fall"):
-                    arrival = reach[transition][side]
-                    found = table(port, tables, f"cell_{transition}")
-                    if arrival is not None and found is not None:
-                        compare(port, f"clock to output {'early' if early else 'late'} {transition}",
-                                found.at(point), arrival)
-    for arc in pins[port]["arcs"]:
-        key = (arc["type"], arc["related"], arc["early"] if arc["type"] == "rising_edge" else None)
-        if key not in timed:
-            failures.append(f"{port}: {arc['type']} arc to {arc['related']} (line {arc['line']}) has no timed path")
+        if pins[port]["direction"] != entry["direction"]:
+            failures.append(f"{port}: {pins[port]['direction']} in the view, {entry['direction']} in the design")
+            continue
+        timed = set()
+        for reach in entry["clocks"]:
+            clock = clocks.get(reach["clock"])
+            if clock is None:
+                stop(f"{timing_path}: {port} names clock {reach['clock']} without a clock line")
+            if reach["edge"] != "^":
+                failures.append(f"{port}: timed against the falling edge of {reach['clock']}, which this check does not read")
+                continue
+            related = clock["port"]
+            point = {"related_pin_transition": clock["slew"], "constrained_pin_transition": reach["slew"],
+                     "input_net_transition": clock["slew"],
+                     "total_output_net_capacitance": pins[port]["capacitance"] + reach["load"]}
+            if entry["direction"] == "input":
+                # required times count from the clock edge at the clock port, the
+                # setup constraint back from the next one
+                checks = (("setup_rising", 1, lambda required: clock["period"] - required),
+                          ("hold_rising", 0, lambda required: required))
+                for kind, side, constraint in checks:
+                    if reach["rise"][side] is None and reach["fall"][side] is None:
+                        continue
+                    tables = arcs_of(port, kind, related)
+                    timed.add((kind, related, None))
+                    if tables is None:
+                        continue
+                    for transition in ("rise", "fall"):
+                        required = reach[transition][side]
+                        found = table(port, tables, f"{transition}_constraint")
+                        if required is not None and found is not None:
+                            compare(port, f"{kind} {transition}", found.at(point), constraint(required))
+            else:
+                for early, side in ((False, 1), (True, 0)):
+                    tables = arcs_of(port, "rising_edge", related, early)
+                    timed.add(("rising_edge", related, early))
+                    if tables is None:
+                        continue
+                    for transition in ("rise", "fall"):
+                        arrival = reach[transition][side]
+                        found = table(port, tables, f"cell_{transition}")
+                        if arrival is not None and found is not None:
+                            compare(port, f"clock to output {'early' if early else 'late'} {transition}",
+                                    found.at(point), arrival)
+        for arc in pins[port]["arcs"]:
+            key = (arc["type"], arc["related"], arc["early"] if arc["type"] == "rising_edge" else None)
+            if key not in timed:
+                failures.append(f"{port}: {arc['type']} arc to {arc['related']} (line {arc['line']}) has no timed path")
 
-for text in failures:
-    print(f"FAIL  {text}")
-print(f"view check {library_name} against {os.path.basename(timing_path)}: {compared} figures, "
-      f"largest difference {worst[0]:+.2f} ps ({worst[1]}), {len(failures)} failures: "
-      f"{'FAIL' if failures or compared == 0 else 'PASS'}")
-sys.exit(1 if failures or compared == 0 else 0)
+    for text in failures:
+        print(f"FAIL  {text}")
+    print(f"view check {library_name} against {os.path.basename(timing_path)}: {compared} figures, "
+          f"largest difference {worst[0]:+.2f} ps ({worst[1]}), {len(failures)} failures: "
+          f"{'FAIL' if failures or compared == 0 else 'PASS'}")
+    sys.exit(1 if failures or compared == 0 else 0)

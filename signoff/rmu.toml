@@ -159,3 +159,10 @@ build = "sh tests/cases/plant.sh wide_channel"
 command = "sh tests/cases/check.sh channels"
 says = "FAIL  four columns"
 needs = ["build/top/place.def", "build/top/final.def"]
+
+[[fault]]
+name = "top_view_arc_shifted"
+build = "sh tests/cases/plant.sh top_shifted_arc"
+command = "sh tests/cases/check.sh views_top"
+says = "FAIL  apb_penable hold_rising rise"
+needs = ["build/views/rmu/rmu_slow.lib", "build/views/check/rmu_slow.tsv", "build/views/rmu_tile/rmu_tile_slow.lib"]

@@ -1,4 +1,5 @@
 source [file dirname [file normalize [info script]]]/../metrics/session.tcl
+source [file dirname [file normalize [info script]]]/port_procs.tcl
 
 set design [setting VIEWS_DESIGN]
 set corner [setting VIEWS_CORNER]
@@ -31,78 +32,7 @@ puts $out "design\t$design"
 puts $out "corner\t$corner"
 puts $out "unannotated\t[check_annotation]"
 
-# an input bounded by a maximum delay that ignores clock latency (the asynchronous
-# resets) has no clocked required time, but the view gives it a setup arc. Its required time is the
-# period less data delay and setup, plus the early clock arrival at the
-# capturing register, as for a clocked input.
-proc bound_times {port} {
-  set times {}
-  foreach transition {rise fall} {
-    set ends [find_timing_paths -${transition}_from $port -path_delay max]
-    if {[llength $ends] != 1 || ![$ends is_path_delay]} {
-      fail "[get_full_name $port]: no single bounded path from the port"
-    }
-
-    # the path end is gone once another property asks for timing
-    set needed [expr {[sta::time_sta_ui [$ends data_arrival_time]] + [sta::time_sta_ui [$ends margin]]}]
-    set register [get_cells -of_objects [get_property $ends endpoint]]
-    set clock_pin [get_pins -of_objects $register -filter "is_register_clock"]
-    set clock [clock_names $clock_pin]
-    if {[llength $clock_pin] != 1 || [llength $clock] != 1} {
-      fail "[get_full_name $port]: no single clock at [get_full_name $register]"
-    }
-    set capture [get_property $clock_pin arrival_min_rise]
-    lappend times [expr {[get_property [get_clocks $clock] period] - $needed + $capture}]
-  }
-  return [list $clock ^ --- [format %.4f [lindex $times 0]] --- [format %.4f [lindex $times 1]]]
-}
-
-# required times at inputs and arrivals at outputs, a min:max pair for each edge and clock
-proc edge_times {command port} {
-  sta::redirect_string_begin
-  $command -digits 4 $port
-  set text [sta::redirect_string_end]
-  set found {}
-  foreach line [split [string trim $text] "\n"] {
-    if {[regexp {^\s*r 0\.0+:0\.0+ f 0\.0+:0\.0+$} $line]} {
-      continue
-    }
-    if {$command eq "report_required" && [regexp {^\s*r ---:(-?[\d.]+) f ---:(-?[\d.]+)$} $line]} {
-      lappend found [bound_times $port]
-      continue
-    }
-    if {![regexp {^\((\S+) (\^|v)\) r (-?[\d.]+|---):(-?[\d.]+|---) f (-?[\d.]+|---):(-?[\d.]+|---)$} $line -> clock edge \
-      rise_min rise_max fall_min fall_max]} {
-      fail "unparsed $command line for [get_full_name $port]: $line"
-    }
-    lappend found [list $clock $edge $rise_min $rise_max $fall_min $fall_max]
-  }
-  return $found
-}
-
-set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
-proc write_ports {out direction command clock_ports} {
-  foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [get_ports *]] {
-    set name [get_full_name $port]
-    if {$name in $clock_ports || [get_property $port direction] ne $direction} {
-      continue
-    }
-    set load 0
-    if {$direction eq "output"} {
-      set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
-    }
-    set slew [get_property $port slew_max]
-    set times [edge_times $command $port]
-    if {[llength $times] == 0} {
-      puts $out [format "port\t%s\t%s\t-\t-\t%.4f\t%.4f\t-\t-\t-\t-" $name $direction $slew $load]
-    }
-    foreach entry $times {
-      lassign $entry clock edge rise_min rise_max fall_min fall_max
-      puts $out [format "port\t%s\t%s\t%s\t%s\t%.4f\t%.4f\t%s\t%s\t%s\t%s" $name $direction $clock $edge \
-        $slew $load $rise_min $rise_max $fall_min $fall_max]
-    }
-  }
-}
+set clock_ports [clock_ports]
 write_ports $out input report_required $clock_ports
 
 # arrivals without derates, because the level above derates the view's arcs as
@@ -112,37 +42,7 @@ set_timing_derate -late 1.0
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
-# clocks with their source port, period and the earliest and latest clock pin of
-# their registers and latches
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set source [get_full_name [lindex [get_property $clock sources] 0]]
-  set early {}
-  set late {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[clock_names $pin] ne $name || [get_property [$pin instance] is_macro]} {
-      continue
-    }
-    lappend early [get_property $pin arrival_min_rise]
-    lappend late [get_property $pin arrival_max_rise]
-  }
-  if {[llength $early] == 0} {
-    fail "no registers on clock $name"
-  }
-  puts $out [format "clock\t%s\t%s\t%.4f\t%.4f\t%.4f\t%.4f" $name $source [get_property $clock period] \
-    [get_property [get_ports $source] slew_max] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
-
-  # blocks add their own clock tree, which their views give against the slew at their pin
-  foreach pin [get_pins -of_objects [get_cells * -filter "is_macro"] -filter "direction == input"] {
-    set cell [$pin instance]
-    if {[clock_names $pin] ne $name} {
-      continue
-    }
-    puts $out [format "block\t%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%.4f" $name [get_full_name $pin] \
-      [get_property $cell ref_name] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
-      [get_property $pin slew_min_rise] [get_property $pin slew_max_rise]]
-  }
-}
+write_clocks $out
 
 write_ports $out output report_arrival $clock_ports
 puts $out "end"

@@ -28,6 +28,9 @@ case $1 in
       openroad -python -exit scripts/check_floorplan.py ;;
   views)
     python3 scripts/check_views.py build/views/rmu_tile/rmu_tile_slow.lib build/views/check/rmu_tile_slow.tsv ;;
+  views_top)
+    python3 scripts/check_views.py build/views/rmu/rmu_slow.lib build/views/check/rmu_slow.tsv \
+      build/views/rmu_tile/rmu_tile_slow.lib ;;
   *)
     echo "unknown check: $1"
     exit 1 ;;

@@ -90,6 +90,25 @@ case $fault in
       { print }' "$view" > "$view.new"
     replace "$view" ;;
 
+  # the top's slow view with the hold of apb_penable 5 ps more
+  top_shifted_arc)
+    view=build/views/rmu/rmu_slow.lib
+    awk 'index($0, "pin(\"apb_penable\")") { pin = 1 }
+      pin && /timing_type : hold_rising/ { hold = 1 }
+      hold && /rise_constraint/ { table = 1 }
+      table && /values\(/ { shift = 1 }
+      shift {
+        rest = $0; out = ""
+        while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) {
+          out = out substr(rest, 1, RSTART - 1) sprintf("%.4f", substr(rest, RSTART, RLENGTH) + 5)
+          rest = substr(rest, RSTART + RLENGTH)
+        }
+        $0 = out rest
+        if ($0 ~ /\);/) { shift = 0; table = 0; hold = 0; pin = 0 }
+      }
+      { print }' "$view" > "$view.new"
+    replace "$view" ;;
+
   *)
     echo "unknown fault: $fault"
     exit 1 ;;

@@ -1,11 +1,18 @@
 #!/bin/sh
 set -eu
 
+# usage: view_faults.sh TILE_VIEW TILE_TIMING TOP_VIEW TOP_TIMING TILE_BETWEEN_GRID...
 view=$1
 timing=$2
+top_view=$3
+top_timing=$4
+shift 4
+test $# -gt 0 || { echo "view faults: no grids between the tile view's points"; exit 1; }
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
-test -s "$view" && test -s "$timing" || { echo "view faults: $view or $timing missing"; exit 1; }
+for file in "$view" "$timing" "$top_view" "$top_timing"; do
+  test -s "$file" || { echo "view faults: $file missing"; exit 1; }
+done
 
 # setup of key_a[0], rising data, 5 ps later at every slew
 awk 'index($0, "pin(\"key_a[0]\")") { pin = 1 }
@@ -22,6 +29,22 @@ awk 'index($0, "pin(\"key_a[0]\")") { pin = 1 }
     if ($0 ~ /\);/) { shift = 0; table = 0; setup = 0; pin = 0 }
   }
   { print }' "$view" > "$scratch/shifted.lib"
+
+# at the top, hold of apb_penable, rising data, 5 ps more at every slew
+awk 'index($0, "pin(\"apb_penable\")") { pin = 1 }
+  pin && /timing_type : hold_rising/ { hold = 1 }
+  hold && /rise_constraint/ { table = 1 }
+  table && /values\(/ { shift = 1 }
+  shift {
+    rest = $0; out = ""
+    while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) {
+      out = out substr(rest, 1, RSTART - 1) sprintf("%.4f", substr(rest, RSTART, RLENGTH) + 5)
+      rest = substr(rest, RSTART + RLENGTH)
+    }
+    $0 = out rest
+    if ($0 ~ /\);/) { shift = 0; table = 0; hold = 0; pin = 0 }
+  }
+  { print }' "$top_view" > "$scratch/top_shifted.lib"
 
 # match_hit left out
 awk 'index($0, "pin(\"match_hit\")") { skip = 1; depth = 0 }
@@ -41,6 +64,10 @@ awk 'index($0, "pin(\"key_b[0]\")") { pin = 1 }
 sed '0,/timing_type : hold_rising;/s//timing_type hold_rising/' "$view" > "$scratch/unparsed.lib"
 head -n -3 "$timing" > "$scratch/cut.tsv"
 
+if cmp -s "$top_view" "$scratch/top_shifted.lib"; then
+  echo "view fault top_shifted.lib: not planted"
+  exit 1
+fi
 for planted in shifted.lib missing_port.lib missing_arc.lib unparsed.lib; do
   if cmp -s "$view" "$scratch/$planted"; then
     echo "view fault $planted: not planted"
@@ -71,4 +98,18 @@ expect missing_arc "FAIL  key_b[0] hold_rising to clk: 0 arcs in the view, one e
 expect unparsed_line "unparsed line: timing_type hold_rising" "$scratch/unparsed.lib" "$timing"
 expect missing_view "is missing or empty" "$scratch/absent.lib" "$timing"
 expect cut_timing "cut short, no end line" "$view" "$scratch/cut.tsv"
+between() {
+  if python3 scripts/views/check_between.py "$scratch/shifted.lib" "$@" > "$scratch/between.log" 2>&1; then
+    echo "view fault shifted_arc_between: not caught"
+    status=1
+  elif grep -qF "FAIL  key_a[0] setup_rising rise at" "$scratch/between.log"; then
+    echo "view fault shifted_arc_between: caught ($(grep -m1 -F "FAIL  key_a[0] setup_rising rise at" "$scratch/between.log"))"
+  else
+    echo "view fault shifted_arc_between: failed without the shifted arc"
+    sed 's/^/  /' "$scratch/between.log" | head -5
+    status=1
+  fi
+}
+between "$@"
+expect top_shifted_arc "FAIL  apb_penable hold_rising rise: view" "$scratch/top_shifted.lib" "$top_timing" "$view"
 exit $status
