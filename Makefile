@@ -1,6 +1,10 @@
 BUILD := build
 THREADS ?= 4
 
+# sign-off's own extraction of a level, from a run of its parasitics check alone
+# (mk/views.mk), which the hand-off views take
+signoff_parasitics = $(BUILD)/signoff/$(1).parasitics
+
 COMMON_RTL := rtl/rmu_pkg.sv rtl/rmu_clock_gate.sv rtl/rmu_sync.sv rtl/rmu_clock_mux.sv
 TILE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv))
 TOP_RTL := $(TILE_RTL) $(sort $(wildcard rtl/top/*.sv))

@@ -3,34 +3,37 @@ VIEW_ROLES ?= slow typical fast
 VIEW_CHECK := $(VIEWS)/check
 VIEW_GRID := $(VIEWS)/grid
 # the grid of the Liberty views' tables, with the constraints' own point (ideal
-# slews, 10 fF) on it, and points between them where the tables are read back
-VIEW_CLOCK_SLEWS := 0 10 20 30 40 60 80 120 160
+# slews, 10 fF) on it, and points midway between its points where the tables
+# are read back
+VIEW_CLOCK_SLEWS := 0 10 20 30 40 60 80 100 120 140 160
 VIEW_INPUT_SLEWS := 0 5 10 20 30 40 60 80 120 160 240 320
 VIEW_LOADS := 1 2.5 5 7.5 10 12.5 15 20 30 40 60 80
-BETWEEN_CLOCK_SLEWS := 50 100
+BETWEEN_CLOCK_SLEWS := 50 110
 BETWEEN_INPUT_SLEWS := 50 200
 BETWEEN_LOADS := 6.25 50
 check_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
-# sign-off's own extraction of each level, from a run of its parasitics check
-# alone, for the views' parasitics (VIEW_PARASITICS in tools/views.mk)
-signoff_parasitics = $(BUILD)/signoff/$(1).parasitics
+# sign-off's own extraction of each level (signoff_parasitics in the Makefile),
+# for the views' parasitics (VIEW_PARASITICS in tools/views.mk). The stamp keeps
+# the checksum of the DEF that was extracted; sign-off writes the DEF anew, with
+# the groups in another order, so its own copy is not compared.
 $(call signoff_parasitics,rmu_tile)/done: signoff/rmu_tile.toml $(BUILD)/tile/final.def $(BUILD)/tile/final.gds
 	signoff run signoff/rmu_tile.toml --only parasitics -j $(SIGNOFF_CORES) --out $(@D) > $(@D).log 2>&1 \
 	  || { tail -5 $(@D).log; exit 1; }
-	@touch $@
+	@md5sum $(BUILD)/tile/final.def > $@
 $(call signoff_parasitics,rmu)/done: signoff/rmu.toml $(BUILD)/top/final.def $(BUILD)/top/final.gds \
   $(BUILD)/tile/final.gds $(foreach role,$(VIEW_ROLES),$(BUILD)/tile/rmu_tile_$(role).lib)
 	signoff run signoff/rmu.toml --only parasitics -j $(SIGNOFF_CORES) --out $(@D) > $(@D).log 2>&1 \
 	  || { tail -5 $(@D).log; exit 1; }
-	@touch $@
+	@md5sum $(BUILD)/top/final.def > $@
 
 # Liberty views: port timing in OpenSTA, the timer of sign-off, over a grid of
 # clock slews, input slews and output loads (scripts/views/characterize.tcl), one
 # session for the inputs at each clock slew and one for each load, then the
 # tables (scripts/views/write_liberty.py). The parasitics and abstract come from the
 # layout sessions (tools/views.mk).
-GRID_SCRIPTS := scripts/views/characterize.tcl scripts/views/port_procs.tcl scripts/metrics/session.tcl
+GRID_SCRIPTS := scripts/views/characterize.tcl scripts/views/port_procs.tcl scripts/metrics/session.tcl \
+  $(VIEW_GRID)/axes.txt
 LIBERTY_SCRIPTS := scripts/views/write_liberty.py scripts/check_views.py
 view_kit_lib = $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(call check_corner,$(1))_nldm_220123.lib
 view_grids = $(foreach slew,$(VIEW_CLOCK_SLEWS),$(VIEW_GRID)/$(1)_$(2)_input$(slew).grid) \
@@ -42,6 +45,13 @@ grid_phase = $(if $(filter input%,$(1)),VIEWS_PHASE=input VIEWS_INPUT_SLEWS="$(V
     VIEWS_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)")
 between_phase = $(if $(filter input,$(1)),VIEWS_PHASE=input VIEWS_INPUT_SLEWS="$(BETWEEN_INPUT_SLEWS)",\
     VIEWS_PHASE=output VIEWS_LOAD=$(patsubst load%,%,$(1))) VIEWS_CLOCK_SLEWS="$(BETWEEN_CLOCK_SLEWS)"
+
+# the grid's points, rewritten only when they change, so that a new grid times anew
+$(VIEW_GRID)/axes.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' "clock $(VIEW_CLOCK_SLEWS)" "input $(VIEW_INPUT_SLEWS)" "load $(VIEW_LOADS)" \
+	  "between $(BETWEEN_CLOCK_SLEWS) / $(BETWEEN_INPUT_SLEWS) / $(BETWEEN_LOADS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(1) design, $(2) corner role, $(3) netlist, $(4) constraints, $(5) more settings
 define view_grid

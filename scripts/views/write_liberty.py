@@ -222,7 +222,7 @@ def lef_area(path):
 
 
 def values_text(rows, indent):
-    lines = [",".join(f"{value:.2f}" for value in row) for row in rows]
+    lines = [",".join(f"{value:.3f}" for value in row) for row in rows]
     pad = " " * indent
     return f'{pad}values("' + f'", \\\n{pad}       "'.join(lines) + '");'
 
