@@ -15,7 +15,7 @@ VIEW_HOOKS := FLOW_HOOK_VIEW_CONSTRAINTS="set_signoff_aim -off"
 # one that the Liberty views are timed on.
 VIEW_PARASITICS ?= signoff
 ifeq ($(VIEW_PARASITICS),signoff)
-view_spef = cmp -s $(2)/final.def $(call signoff_parasitics,$(1))/layout/final.def \
+view_spef = md5sum -c --status $(call signoff_parasitics,$(1))/done \
     || { echo "views: sign-off's parasitics of $(1) belong to another layout"; exit 1; }; \
   mkdir -p $(VIEWS)/$(1) && cp $(call signoff_parasitics,$(1))/parasitics/$(call view_corner,$(3)).spef $(VIEWS)/$(1)/$(1)_$(3).spef
 view_spef_setting = VIEW_SPEF=$(VIEWS)/$(1)/$(1)_$(2).spef
