@@ -244,9 +244,11 @@ Hand-off views
      - ``func`` and ``shift``
      - ``func`` and ``shift``
 
-The corners are SS (0.63 V, 100 C) for slow, TT (0.7 V) for typical and the kit's FF for fast. Each Liberty view is written in a separate session for one corner, from the level's constraints without the driving cell on the inputs, because the reader's driver would otherwise be counted a second time on each input arc. The tile's timing views are written from its routed database and therefore carry its clock tree. The top's are written with each tile read through the tile's view of the same corner. The delay arcs and clock tree paths of a view carry no derate, which the reader applies to them as to any cell, while its setup and hold constraints hold the derates of the paths inside the block.
+The corners are SS (0.63 V, 100 C) for slow, TT (0.7 V) for typical and the kit's FF for fast. The SPEF of a corner is sign-off's own extraction of the level's final layout, from a run of sign-off's parasitics check alone, so that the views are timed on the parasitics on which sign-off times the level; ASAP7 has one set of extraction rules, so the three corners carry the same parasitics. The LEF abstracts and the SDC views are written by the router from the routed databases.
 
-The Liberty view and the SPEF of a corner come from one session, and the SPEF is the one that the view was read with. By default it is the router's extraction. With ``VIEW_PARASITICS=signoff`` the views are written on sign-off's extraction instead, which needs a sign-off run of the same layout and is refused for any other. ``make check-views`` compares each Liberty view with the level's timing at its ports (OpenSTA on the netlist, that SPEF and the constraints of ``func``) within 1% or 0.5 ps, whichever is larger.
+Each Liberty view is OpenSTA's port timing of the level, the timer that sign-off uses, tabulated over a grid: eleven clock slews (0 to 160 ps) by twelve input slews (0 to 320 ps) for the setup and hold constraints of each input, and the eleven clock slews by twelve loads (1 to 80 fF) for the late and early clock-to-output delay and the output transition of each output. The early clock-to-output arc of each output stands in a second timing group with an ``sdf_cond``, so that a reader takes the smaller of the two for early paths and the larger for late ones. Each clock port carries the earliest and latest clock pin of the registers inside (``min_clock_tree_path`` and ``max_clock_tree_path``, rising and falling), the tiles' own trees included through their views at the top. The view is timed in sessions of one corner each, from the level's constraints without the driving cell on the inputs, because the reader's driver would otherwise be counted a second time on each input arc, and without clock uncertainty, which the reader adds once for the whole path. Its setup and hold constraints hold the derates of the paths inside the block, while its delay arcs and clock tree paths carry none, which the reader applies to them as to any cell. An input's pin capacitance is that of its net inside the level, wire and pins; an output's is 0, its own wire being inside the arc, and its load limit is the grid's largest load. The views give no pulse-width or minimum-period checks and no power.
+
+``make check-views`` compares each Liberty view with the level's port timing in OpenSTA on the netlist, the SPEF and the constraints of ``func``: at the constraints' own point (ideal slews and 10 fF, a point of the grid) within 1% or 0.5 ps, whichever is larger, and at points midway between those of the grid (clock slews 50 and 110 ps, input slews 50 and 200 ps, loads 6.25 and 50 fF) within the same tolerance, and within 5% or 2 ps on output transitions, whose reading in the timer bends with the load.
 
 The views serve as follows:
 
@@ -260,6 +262,6 @@ Known limits and open items
 
 Both levels are signed off (runs signoff-tile-2 and signoff-top-2). The top's static drop is 1.094% on VDD and 0.963% on VSS, and the tile's 0.235% and 0.240%, at the workload's power, which sums to 1.66% and 1.50% at 1.25 times that power against the specification's 3%. Release 1.0 was made from commit f81069c, with both levels signed off under ``--release`` (run record *Release 1.0*).
 
-The top's Liberty views differ from OpenSTA's timing of the top by up to 5.8 ps (slow), 4.1 ps (typical) and 3.2 ps (fast) in the hold constraints, and in one setup constraint at the typical corner, of the APB inputs ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and ``apb_pwdata``. The router's timer, which writes the views, reads the early delay of some of the kit's AOI22 cells on these paths faster than OpenSTA does, by 4.2 ps at one AOI22x1 (A2 to Y, falling) with the same input slew and load. All other figures of both levels agree within the tolerance above. Views written on the router's extraction differ from OpenSTA's timing on sign-off's extraction by up to 6.4 ps at the tile's ports (slow corner), and views written with ``VIEW_PARASITICS=signoff`` agree with it within 0.9 ps. Views for release are therefore written with sign-off's extraction.
+Every Liberty view of both levels agrees with OpenSTA's timing of its level on sign-off's extraction, at the constraints' own point and between the points of its grid (run record *Hand-off views*). Up to release 1.0 the router wrote the Liberty views on its own extraction: the top's views then missed OpenSTA's timing by up to 5.8 ps on the hold constraints of the APB inputs, because the router's timer takes a gate's inputs that carry one signal as switching together, and these notes said wrongly that the release's views were written on sign-off's extraction; they were written on the router's. On the router's extraction the tile's port timing lies up to 6.6 ps from that on sign-off's. The router's timer reads the early delay of such a gate faster than sign-off, by 5.8 ps at one AOI22x1 on the path of ``apb_penable``; the views follow sign-off.
 
 The DRC of both levels reports markers only in rules that stock ASAP7 blocks also break (28,835 at the tile in run signoff-tile-2, 187,922 in 12 rules at the top in run signoff-top-2). Electromigration is not judged, because the kit gives no current-density rule. The top's hold is thinnest at the header inputs (+2.6 ps at FF in signoff-top-2), whose budget has a minimum input delay of 0 ps. The upstream parser must therefore not change ``hdr_valid`` or ``hdr_data`` before the mean clock arrival at the unit's registers.
