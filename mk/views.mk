@@ -18,11 +18,13 @@ check_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 # the checksum of the DEF that was extracted; sign-off writes the DEF anew, with
 # the groups in another order, so its own copy is not compared.
 $(call signoff_parasitics,rmu_tile)/done: signoff/rmu_tile.toml $(BUILD)/tile/final.def $(BUILD)/tile/final.gds
+	@mkdir -p $(dir $(@D))
 	signoff run signoff/rmu_tile.toml --only parasitics -j $(SIGNOFF_CORES) --out $(@D) > $(@D).log 2>&1 \
 	  || { tail -5 $(@D).log; exit 1; }
 	@md5sum $(BUILD)/tile/final.def > $@
 $(call signoff_parasitics,rmu)/done: signoff/rmu.toml $(BUILD)/top/final.def $(BUILD)/top/final.gds \
   $(BUILD)/tile/final.gds $(foreach role,$(VIEW_ROLES),$(BUILD)/tile/rmu_tile_$(role).lib)
+	@mkdir -p $(dir $(@D))
 	signoff run signoff/rmu.toml --only parasitics -j $(SIGNOFF_CORES) --out $(@D) > $(@D).log 2>&1 \
 	  || { tail -5 $(@D).log; exit 1; }
 	@md5sum $(BUILD)/top/final.def > $@
