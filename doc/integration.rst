@@ -260,8 +260,8 @@ The views serve as follows:
 Known limits and open items
 ---------------------------
 
-Both levels are signed off (runs signoff-tile-2 and signoff-top-2). The top's static drop is 1.094% on VDD and 0.963% on VSS, and the tile's 0.235% and 0.240%, at the workload's power, which sums to 1.66% and 1.50% at 1.25 times that power against the specification's 3%. Release 1.0 was made from commit f81069c, with both levels signed off under ``--release`` (run record *Release 1.0*).
+Both levels are signed off (runs signoff-tile-2 and signoff-top-2). The top's static drop is 1.094% on VDD and 0.963% on VSS, and the tile's 0.235% and 0.240%, at the workload's power, which sums to 1.66% and 1.50% at 1.25 times that power against the specification's 3%. Release 1.0 was made from commit f81069c, and release 1.0.1, which changes only the Liberty views and the SPEF, from commit e1bc304, each with both levels signed off under ``--release`` (run records *Release 1.0* and *Release 1.0.1*).
 
-Every Liberty view of both levels agrees with OpenSTA's timing of its level on sign-off's extraction, at the constraints' own point and between the points of its grid (run record *Hand-off views*). Up to release 1.0 the router wrote the Liberty views on its own extraction: the top's views then missed OpenSTA's timing by up to 5.8 ps on the hold constraints of the APB inputs, because the router's timer takes a gate's inputs that carry one signal as switching together, and these notes said wrongly that the release's views were written on sign-off's extraction; they were written on the router's. On the router's extraction the tile's port timing lies up to 6.6 ps from that on sign-off's. The router's timer reads the early delay of such a gate faster than sign-off, by 5.8 ps at one AOI22x1 on the path of ``apb_penable``; the views follow sign-off.
+Every Liberty view of both levels agrees with OpenSTA's timing of its level on sign-off's extraction, at the constraints' own point and between the points of its grid (run record *Hand-off views*). Up to release 1.0 the router wrote the Liberty views on its own extraction: the top's views then missed OpenSTA's timing by up to 5.8 ps on the hold constraints of the APB inputs, because the router's timer takes a gate's inputs that carry one signal as switching together, and these notes said wrongly that the release's views were written on sign-off's extraction; they were written on the router's. (5.8 ps at one AOI22x1 on the path of ``apb_penable``). On the router's extraction the tile's port timing lies up to 6.6 ps from that on sign-off's. Both views and SPEF now follow sign-off.
 
 The DRC of both levels reports markers only in rules that stock ASAP7 blocks also break (28,835 at the tile in run signoff-tile-2, 187,922 in 12 rules at the top in run signoff-top-2). Electromigration is not judged, because the kit gives no current-density rule. The top's hold is thinnest at the header inputs (+2.6 ps at FF in signoff-top-2), whose budget has a minimum input delay of 0 ps. The upstream parser must therefore not change ``hdr_valid`` or ``hdr_data`` before the mean clock arrival at the unit's registers.

@@ -140,4 +140,4 @@ Each of these checks was also seen to fail on its planted fault in the same runs
 Not run or open
 ---------------
 
-The top's Liberty views fail the project's view check on the hold arcs of the APB inputs by up to 5.8 ps, because the layout tool that writes them reads some AOI22 arcs faster than OpenSTA (*Nisida-RMU integration notes*, section "Known limits and open items"). The APB budget is 1.6 ns, so no path is at risk, but the check fails and the item stays open. The drc check ran on 157 of the die's 784 windows, as sign-off draws them. The mutant of the request edge detector survives with the reason above. The own checks had no ``[[fault]]`` entries in these two runs, so their planted faults ran in the targets named above. The entries were added afterwards (commit 888d6db), and the release run showed each of them failing on its planted input (runs/release-1.0.rst).
+The top's Liberty views fail the project's view check on the hold arcs of the APB inputs by up to 5.8 ps, because the layout tool that writes them reads some AOI22 arcs faster than OpenSTA (*Nisida-RMU integration notes*, section "Known limits and open items"). The APB budget is 1.6 ns, so no path is at risk, but the check fails and the item stays open. (Closed in release 1.0.1: the Liberty views are now OpenSTA's port timing on sign-off's extraction, and every view of both levels passes; runs/views.rst.) The drc check ran on 157 of the die's 784 windows, as sign-off draws them. The mutant of the request edge detector survives with the reason above. The own checks had no ``[[fault]]`` entries in these two runs, so their planted faults ran in the targets named above. The entries were added afterwards (commit 888d6db), and the release run showed each of them failing on its planted input (runs/release-1.0.rst).
