@@ -4,9 +4,10 @@
 # VIEWS_PHASE is "input" (required times at the inputs over the clock slews
 # VIEWS_CLOCK_SLEWS and the input slews VIEWS_INPUT_SLEWS) or "output" (clock
 # trees and clock to output over the clock slews, at the one load VIEWS_LOAD).
-# The make rules give each session a share of the grid. OpenSTA keeps the reduced parasitics of a net from its
-# first search, so that a load set later reads wrong, and each load takes a
-# session of its own with the load set before the constraints.
+# The make rules give each session a share of the grid. OpenSTA keeps the
+# reduced parasitics of a net from its first search, so that a load set later
+# reads wrong, and each load takes a session of its own with the load set
+# before the constraints.
 source [file dirname [file normalize [info script]]]/../metrics/session.tcl
 source [file dirname [file normalize [info script]]]/port_procs.tcl
 
