@@ -26,6 +26,7 @@ release-1.0          f81069c    release       +40.5     0       +2.6        0   
 ci-2                 98b7d0a    CI            n/a       n/a     n/a         n/a        n/a         983 s, pass
 views-1              9b49787    views         n/a       n/a     n/a         n/a        n/a         6 of 6 Liberty views pass
 release-1.0.1        e1bc304    release       +40.5     0       +2.6        0          0 (deck)    both levels PASS
+ci-3                 6ac62fa    CI            n/a       n/a     n/a         n/a        n/a         1,030 s, pass
 ===================  =========  ============  ========  ======  ==========  =========  ==========  ====================
 
 Records: sizing.rst (first synthesis and ``ENTRIES``), place.rst (placement of both levels), route.rst (clock trees, routing and GDS), power.rst (the top's static drop and the grid redesign), signoff.rst (sign-off runs), closure.rst (each class of miss and the project's own checks on the closing layouts), ci.rst (CI's wall time), release-1.0.rst and release-1.0.1.rst (the releases), views.rst (the hand-off views of release 1.0.1). runs/signoff.csv holds the figures that signoff-tile-2 and signoff-top-2 recorded. The route-2 rows are the flow's own final reports, the sign-off rows sign-off's figures.

@@ -24,3 +24,5 @@ Run ci-2 took 983 s and exited 0. The tile's layout was done after 3:31 and the 
 The call of ci-1 took 1,304 s and exited 0. The routed top DEF of the clone was identical to that of the development build (same MD5), so the flow repeats exactly at its pinned thread counts. The limit for a CI run is three hours, and the aim is under two. The run above leaves a wide margin for a slower runner, and the steps that bound it are the top's mutants and the top's layout, which run side by side.
 
 Not covered by CI: the whole sign-off runs (about an hour and a half for the top, most of it DRC), the power and IR checks, the project's metrics, and the lock comparison, which needs the locked limits beside the checkout.
+
+Run ci-3, at commit 6ac62fa with the views of release 1.0.1 (which CI does not build), took 1,030 s and exited 0, on a fresh clone with an empty build folder, started with an empty environment but for PATH, FLOW_HOME and PDK_ROOT, while no other run used the machine.
