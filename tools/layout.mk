@@ -3,11 +3,11 @@ OPENROAD ?= openroad
 LAYOUT_THREADS ?= 4
 ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-TILE_BUILD ?= build/tile
-TILE_NETLIST ?= $(TILE_BUILD)/synth.v
+TILE_BUILD ?= $(GRADE_BUILD)/tile
+TILE_NETLIST ?= $(BUILD)/tile/synth.v
 TILE_SDC ?= constraints/rmu_tile.sdc
-TOP_BUILD ?= build/top
-TOP_NETLIST ?= $(TOP_BUILD)/synth.v
+TOP_BUILD ?= $(GRADE_BUILD)/top
+TOP_NETLIST ?= $(BUILD)/top/synth.v
 TOP_SDC ?= constraints/rmu.sdc
 
 # the stages time and repair against the router's forecast of sign-off. The
@@ -31,7 +31,7 @@ define layout_run
 endef
 
 # tile
-TILE_ENV = BUILD_DIR=$(TILE_BUILD) NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC)
+TILE_ENV = BUILD_DIR=$(TILE_BUILD) NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) $(TILE_GRADE_SETTINGS)
 
 $(TILE_BUILD)/floorplan.odb: flow/tile/floorplan.tcl flow/tile/settings.tcl flow/common/pins.tcl $(FLOW_COMMON) $(TILE_NETLIST) $(TILE_SDC)
 	$(call layout_run,flow/tile/floorplan.tcl,$(TILE_ENV))
@@ -69,7 +69,7 @@ tile-picture: $(TILE_BUILD)/place.png
 tile-layout: tile-place tile-views tile-picture
 
 # top, on the tile's abstract and timing views
-TOP_ENV = BUILD_DIR=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC)
+TOP_ENV = BUILD_DIR=$(TOP_BUILD) TILE_BUILD=$(TILE_BUILD) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) $(TOP_GRADE_SETTINGS)
 TILE_ABSTRACT := $(TILE_BUILD)/rmu_tile.lef $(TILE_VIEWS)
 
 $(TOP_BUILD)/floorplan.odb: flow/top/floorplan.tcl flow/top/settings.tcl flow/common/pins.tcl $(FLOW_COMMON) \

@@ -3,7 +3,7 @@ PYTHON ?= python3 -B
 SIM_THREADS ?= 4
 SIM_SEED ?= 1
 SIM_TIMEOUT ?= 170
-SIM_BUILD := $(BUILD)/sim
+SIM_BUILD := $(GRADE_BUILD)/sim
 
 # the check scripts fill in the file list and the testbench's top
 SIM_COMMAND = $(POPPY) sim -f {files} --top {top} --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
@@ -14,8 +14,8 @@ $(SIM_CELLS): scripts/scan_shift/kit_models.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/scan_shift/kit_models.py --output $@
 
-SIM_TILE_NETLIST ?= $(BUILD)/tile/final.v
-SIM_TOP_NETLIST ?= $(BUILD)/top/final.v
+SIM_TILE_NETLIST ?= $(GRADE_BUILD)/tile/final.v
+SIM_TOP_NETLIST ?= $(GRADE_BUILD)/top/final.v
 
 .PHONY: check-scan check-scan-design check-scan-faults check-reset check-reset-design check-reset-faults
 check-scan: check-scan-design check-scan-faults

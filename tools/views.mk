@@ -1,4 +1,4 @@
-VIEWS ?= $(BUILD)/views
+VIEWS ?= $(GRADE_BUILD)/views
 VIEW_ROLES ?= slow typical fast
 VIEW_MODES ?= func shift
 VIEW_THREADS ?= 2
