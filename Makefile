@@ -1,9 +1,26 @@
 BUILD := build
 THREADS ?= 4
 
+# Speed grade (doc/plan.rst, "Speed grades"): empty for the released 1,350 MHz
+# grade, or g1500. A grade other than the released one lays out the released
+# grade's synthesized netlists in a build folder of its own, with its own
+# constraints' values (RMU_GRADE, read by the SDC), layout settings (mk/grade.mk)
+# and sign-off configurations.
+GRADE ?=
+GRADE_BUILD := $(BUILD)$(if $(GRADE),/$(GRADE))
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+TILE_NAME := rmu_tile$(GRADE_SUFFIX)
+TOP_NAME := rmu$(GRADE_SUFFIX)
+TILE_CONFIG := signoff/$(TILE_NAME).toml
+TOP_CONFIG := signoff/$(TOP_NAME).toml
+ifneq ($(GRADE),)
+export RMU_GRADE := $(GRADE)
+endif
+include mk/grade.mk
+
 # sign-off's own extraction of a level, from a run of its parasitics check alone
-# (mk/views.mk), which the hand-off views take
-signoff_parasitics = $(BUILD)/signoff/$(1).parasitics
+# (mk/views.mk), which the hand-off views take; $(1) is the design
+signoff_parasitics = $(BUILD)/signoff/$(1)$(GRADE_SUFFIX).parasitics
 
 COMMON_RTL := rtl/rmu_pkg.sv rtl/rmu_clock_gate.sv rtl/rmu_sync.sv rtl/rmu_clock_mux.sv
 TILE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv))
@@ -25,8 +42,8 @@ all: place
 # checkout over an old build folder from redoing stages whose inputs are unchanged
 define content_stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { md5sum $(1); echo '$(2)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(BUILD)/tile/synth.inputs: FORCE
@@ -51,13 +68,19 @@ SIGNOFF_CORES ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function: function-tile function-top
 function-tile:
-	signoff run signoff/rmu_tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rmu_tile.function
+	signoff run $(TILE_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TILE_NAME).function
 function-top:
-	signoff run signoff/rmu.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rmu.function
+	signoff run $(TOP_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP_NAME).function
 
-# function checks beside the flow, then the checks of the routed levels
-check: function route
+# function checks beside the flow of both grades, then the checks of the routed levels
+# the 1,500 MHz grade shares the RTL, testbench and synthesis, so its function
+# checks are those of the released grade
+.PHONY: route-g1500
+check: function route route-g1500
 	$(MAKE) check-routed early check-floorplan equiv check-scan check-reset
+	$(MAKE) GRADE=g1500 check-routed early check-floorplan
+route-g1500: $(BUILD)/tile/synth.v $(BUILD)/top/synth.v
+	$(MAKE) GRADE=g1500 route
 
 # whole sign-off, tile first
 # the hand-off views are written and every Liberty view of both levels is checked
@@ -66,38 +89,46 @@ check: function route
 # --record or --release.
 SIGNOFF_FLAGS ?=
 signoff: route view-files check-views
-	signoff run signoff/rmu_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	signoff run signoff/rmu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(TILE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(TOP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) metrics check-scan check-reset
 
+# the whole sign-off of both grades, the released grade first
+.PHONY: signoff-grades
+signoff-grades:
+	$(MAKE) signoff
+	$(MAKE) GRADE=g1500 signoff
+
 # small layout pictures for the documents
-pictures: $(BUILD)/tile/place.png $(BUILD)/top/place.png $(BUILD)/tile/final.png $(BUILD)/top/final.png
-	convert $(BUILD)/tile/place.png -resize 200x -colors 64 runs/rmu_tile_place.png
-	convert $(BUILD)/top/place.png -resize 360x -colors 64 runs/rmu_place.png
-	convert $(BUILD)/tile/final.png -resize 200x -colors 64 runs/rmu_tile_final.png
-	convert $(BUILD)/top/final.png -resize 360x -colors 64 runs/rmu_final.png
+pictures: $(GRADE_BUILD)/tile/place.png $(GRADE_BUILD)/top/place.png $(GRADE_BUILD)/tile/final.png $(GRADE_BUILD)/top/final.png
+	convert $(GRADE_BUILD)/tile/place.png -resize 200x -colors 64 runs/$(TILE_NAME)_place.png
+	convert $(GRADE_BUILD)/top/place.png -resize 360x -colors 64 runs/$(TOP_NAME)_place.png
+	convert $(GRADE_BUILD)/tile/final.png -resize 200x -colors 64 runs/$(TILE_NAME)_final.png
+	convert $(GRADE_BUILD)/top/final.png -resize 360x -colors 64 runs/$(TOP_NAME)_final.png
 
 # floorplan targets and planted faults
-check-floorplan: $(BUILD)/tile/place.odb $(BUILD)/top/place.odb
-	CHECK_LEVEL=tile CHECK_DEF=$(BUILD)/tile/place.def CHECK_SYNTH_CELLS=$(BUILD)/tile/cells.txt CHECK_TOP_LAYER=M6 \
+check-floorplan: $(GRADE_BUILD)/tile/place.odb $(GRADE_BUILD)/top/place.odb
+	CHECK_LEVEL=tile CHECK_DEF=$(GRADE_BUILD)/tile/place.def CHECK_SYNTH_CELLS=$(BUILD)/tile/cells.txt CHECK_TOP_LAYER=M6 \
 	  $(OPENROAD) -python -exit scripts/check_floorplan.py
-	CHECK_LEVEL=top CHECK_DEF=$(BUILD)/top/place.def CHECK_LEFS=$(BUILD)/tile/rmu_tile.lef CHECK_TOP_LAYER=M7 \
+	CHECK_LEVEL=top CHECK_DEF=$(GRADE_BUILD)/top/place.def CHECK_LEFS=$(GRADE_BUILD)/tile/rmu_tile.lef CHECK_TOP_LAYER=M7 \
 	  $(OPENROAD) -python -exit scripts/check_floorplan.py
-	sh tests/floorplan_faults.sh $(BUILD)/tile/place.def $(BUILD)/tile/cells.txt
-	python3 scripts/check_power_sources.py signoff/rmu.toml $(BUILD)/top/power_sources.toml
-	sed -E '0,/"M9", [0-9.]+, [0-9.]+/s//"M9", 0.000, 0.000/' $(BUILD)/top/power_sources.toml > $(BUILD)/top/moved_source.toml
-	@if python3 scripts/check_power_sources.py signoff/rmu.toml $(BUILD)/top/moved_source.toml > /dev/null; then \
+	sh tests/floorplan_faults.sh $(GRADE_BUILD)/tile/place.def $(BUILD)/tile/cells.txt
+	python3 scripts/check_power_sources.py $(TOP_CONFIG) $(GRADE_BUILD)/top/power_sources.toml
+	sed -E '0,/"M9", [0-9.]+, [0-9.]+/s//"M9", 0.000, 0.000/' $(GRADE_BUILD)/top/power_sources.toml > $(GRADE_BUILD)/top/moved_source.toml
+	@if python3 scripts/check_power_sources.py $(TOP_CONFIG) $(GRADE_BUILD)/top/moved_source.toml > /dev/null; then \
 	  echo "power sources fault: not caught"; exit 1; else echo "power sources fault: caught"; fi
 
 # router violations, open wiring and slack, unless listed as pending
-check-routed: $(BUILD)/tile/final.odb $(BUILD)/top/final.odb
-	python3 scripts/check_routed.py $(BUILD)/tile/reports rmu_tile
-	python3 scripts/check_routed.py $(BUILD)/top/reports rmu
-	sh tests/routed_faults.sh $(BUILD)/tile/reports
+check-routed: $(GRADE_BUILD)/tile/final.odb $(GRADE_BUILD)/top/final.odb
+	python3 scripts/check_routed.py $(GRADE_BUILD)/tile/reports $(TILE_NAME)
+	python3 scripts/check_routed.py $(GRADE_BUILD)/top/reports $(TOP_NAME)
+	sh tests/routed_faults.sh $(GRADE_BUILD)/tile/reports
+	$(foreach gate,$(GRADE_ROUTE_GATES),sh tests/overflow_gate/run.sh \
+	  $(GRADE_BUILD)/$(word 1,$(subst :, ,$(gate)))/reports/$(word 2,$(subst :, ,$(gate))).rpt $(word 3,$(subst :, ,$(gate))) &&) true
 
-early: $(BUILD)/tile/place.odb $(BUILD)/top/place.odb
-	signoff run signoff/rmu_tile.toml --early $(BUILD)/tile/place.def --out $(BUILD)/signoff/rmu_tile.early
-	signoff run signoff/rmu.toml --early $(BUILD)/top/place.def --out $(BUILD)/signoff/rmu.early
+early: $(GRADE_BUILD)/tile/place.odb $(GRADE_BUILD)/top/place.odb
+	signoff run $(TILE_CONFIG) --early $(GRADE_BUILD)/tile/place.def --out $(BUILD)/signoff/$(TILE_NAME).early
+	signoff run $(TOP_CONFIG) --early $(GRADE_BUILD)/top/place.def --out $(BUILD)/signoff/$(TOP_NAME).early
 
 clean:
-	rm -rf $(BUILD)/tile $(BUILD)/top $(BUILD)/signoff
+	rm -rf $(GRADE_BUILD)/tile $(GRADE_BUILD)/top $(BUILD)/signoff

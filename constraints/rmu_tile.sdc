@@ -5,11 +5,26 @@ if {[info exists ::env(RMU_MODE)]} {
   set mode $::env(RMU_MODE)
 }
 
+# speed grade (Nisida-RMU plan, "Speed grades"): the released 1,350 MHz grade, or the
+# one that RMU_GRADE names. The spine budgets keep the released grade's share of the period.
+set grade g1350
+if {[info exists ::env(RMU_GRADE)] && $::env(RMU_GRADE) ne ""} {
+  set grade $::env(RMU_GRADE)
+}
+set grades {
+  g1350 {period 740.7 spine_in 400 spine_out 350}
+  g1500 {period 666.6 spine_in 360 spine_out 315}
+}
+if {![dict exists $grades $grade]} {
+  error "unknown speed grade $grade"
+}
+set budget [dict get $grades $grade]
+
 # core clock
 if {$mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
 } else {
-  create_clock -name clk -period 740.7 [get_ports clk]
+  create_clock -name clk -period [dict get $budget period] [get_ports clk]
 }
 set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -36,12 +51,12 @@ set outside [at_mean_arrival clk]
 
 # key and configuration inputs from the top's spine registers
 set spine_inputs [get_ports {key_valid key_a[*] key_b[*] cfg_write cfg_read cfg_addr[*] cfg_wdata[*] rst_n}]
-set_input_delay {*}$outside -max 400 $spine_inputs
+set_input_delay {*}$outside -max [dict get $budget spine_in] $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
 # results and read data to the top's column registers
 set spine_outputs [get_ports {match_valid match_hit match_entry[*] match_action[*] cfg_rdata[*]}]
-set_output_delay {*}$outside -max 350 $spine_outputs
+set_output_delay {*}$outside -max [dict get $budget spine_out] $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # scan ports
@@ -53,8 +68,8 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 4000 $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
 } else {
-  set_input_delay {*}$outside -max 400 [get_ports {scan_in[*]}]
+  set_input_delay {*}$outside -max [dict get $budget spine_in] [get_ports {scan_in[*]}]
   set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-  set_output_delay {*}$outside -max 350 $scan_outputs
+  set_output_delay {*}$outside -max [dict get $budget spine_out] $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
 }

@@ -338,3 +338,28 @@ static IR drop                        3% per rail at 1.25 times the workload's p
 latency                               at most 9 cycles, fixed (planned 8)
 throughput                            one lookup a cycle, 1.35 lookups a ns
 ====================================  ===============================================================
+
+Speed grades
+------------
+
+The unit is built in two speed grades from the same RTL, testbench and outline. The released grade runs ``clk`` at 740.7 ps (1.35 GHz). Grade g1500 runs it at 666.6 ps (1.5 GHz) for the chip's faster switch pipeline, and takes 1.5 lookups a ns at one header a cycle. Everything in the sections above holds for both grades except the figures below. The constraints take the grade from the variable ``RMU_GRADE`` (empty or ``g1350`` for the released grade), and the grade's sign-off configurations are ``rmu_tile_g1500`` and ``rmu_g1500``.
+
+=========================================  ===========================  ===========================
+Figure                                     Released grade               g1500
+=========================================  ===========================  ===========================
+``clk`` period in ``func``                 740.7 ps                     666.6 ps
+header input delay (also ``scan_in``)      330 ps                       297 ps
+exact-match input delay                    300 ps                       270 ps
+result and ``hdr_ready`` output delay      370 ps                       333 ps
+(also ``scan_out``)
+crossings and asynchronous inputs          at most 740 ps               at most 666 ps
+tile spine inputs                          400 ps                       360 ps
+tile spine outputs                         350 ps                       315 ps
+lookups a ns                               1.35                         1.5
+=========================================  ===========================  ===========================
+
+The header, exact-match and result budgets keep the share of the period that the stage's neighbouring units take in the released grade (330, 300 and 370 ps of 740.7 ps), and the tile's spine budgets are scaled in the same way. APB stays at 1.6 ns in and out on ``pclk`` (4 ns), scan shift at 10 ns on ``clk`` with 4 ns budgets, and the scan ports take the grade's header and result budgets in ``func``. Corners, the 5% on-chip variation and the 22 ps setup and 8 ps hold uncertainty are those of the released grade, and so are the limits on clock insertion (380 ps in a tile, 650 ps from the ``clk`` pin), skew (60 ps in a tile, 120 ps across the unit), SLVT share (32% in each tile, in the top's own logic and over the unit) and static IR drop (3% per rail at 1.25 times the grade's own peak-workload power, 0.5% in a tile and 1.9% at the top at the workload's power). Latency stays eight cycles.
+
+Port budgets count from the mean clock arrival at the unit's registers in both grades. A 333 ps output budget leaves 666.6 - 333 - 22 = 311.6 ps for the launch register's offset from the mean, its clock-to-output delay and the wire to the pin. Sign-off allows port registers at most 33.3 ps from the mean at this period.
+
+The grade keeps the released layout's outline rather than deriving it again from a netlist: a tile core of 884 sites by 354 rows in a tile outline of 49.896 um by 97.740 um, the die of 272.16 um a side with the same origins, the tiles in the same places, channels of 10.584 um and one tile grid for all eight placements, fed from the same bumps. The die-area goals of 4,877 and 74,072 um2 leave no room for another site column or row pair, so a netlist grown by synthesis against the shorter period could not be given a larger outline. The grade therefore starts from the released grade's synthesized netlists, which keep the tile's starting utilization at 67.9%, and closes the period in layout, with lower threshold voltages, sizing and placement on the critical cones. Its layouts are built by the same scripts in build/g1500 (``make GRADE=g1500``), and the released grade's layouts stay as released.

@@ -1,18 +1,18 @@
 STA ?= sta
 OPENROAD ?= openroad
-METRICS := $(BUILD)/metrics
+METRICS := $(GRADE_BUILD)/metrics
 
-TILE_FINAL := $(BUILD)/tile/final
-TOP_FINAL := $(BUILD)/top/final
-TILE_LEF := $(BUILD)/tile/rmu_tile.lef
+TILE_FINAL := $(GRADE_BUILD)/tile/final
+TOP_FINAL := $(GRADE_BUILD)/top/final
+TILE_LEF := $(GRADE_BUILD)/tile/rmu_tile.lef
 
 # parasitics of each level
 # the default is sign-off's extraction, which needs a whole sign-off run. A level
 # set to layout is extracted here from its final DEF with the kit's rules.
 TILE_PARASITICS ?= signoff
 TOP_PARASITICS ?= signoff
-tile_spef = $(if $(filter signoff,$(TILE_PARASITICS)),$(BUILD)/signoff/rmu_tile/parasitics/$(1).spef,$(METRICS)/parasitics/tile.spef)
-top_spef = $(if $(filter signoff,$(TOP_PARASITICS)),$(BUILD)/signoff/rmu/parasitics/$(1).spef,$(METRICS)/parasitics/top.spef)
+tile_spef = $(if $(filter signoff,$(TILE_PARASITICS)),$(BUILD)/signoff/$(TILE_NAME)/parasitics/$(1).spef,$(METRICS)/parasitics/tile.spef)
+top_spef = $(if $(filter signoff,$(TOP_PARASITICS)),$(BUILD)/signoff/$(TOP_NAME)/parasitics/$(1).spef,$(METRICS)/parasitics/top.spef)
 ifneq ($(filter layout,$(TILE_PARASITICS) $(TOP_PARASITICS)),)
 metrics-clock metrics-timing-setup metrics-timing-hold metrics-timing-shift: metrics-parasitics
 endif
@@ -52,7 +52,7 @@ metrics-clock:
 	  $(STA) -no_splash -exit scripts/metrics/clock_arrivals.tcl > $(METRICS)/tile_clock.log 2>&1 \
 	  || { grep -v '^Warning' $(METRICS)/tile_clock.log | tail -5; exit 1; }
 	METRICS_LEVEL=top METRICS_NETLIST=$(TOP_FINAL).v METRICS_SPEF=$(call top_spef,SS) \
-	  METRICS_TILE_VIEW=$(BUILD)/tile/rmu_tile_slow.lib METRICS_SDC=constraints/rmu.sdc \
+	  METRICS_TILE_VIEW=$(GRADE_BUILD)/tile/rmu_tile_slow.lib METRICS_SDC=constraints/rmu.sdc \
 	  METRICS_OUTPUT=$(METRICS)/top_clock.tsv \
 	  $(STA) -no_splash -exit scripts/metrics/clock_arrivals.tcl > $(METRICS)/top_clock.log 2>&1 \
 	  || { grep -v '^Warning' $(METRICS)/top_clock.log | tail -5; exit 1; }
@@ -108,8 +108,8 @@ endif
 
 # drop of each rail over both levels
 # the tile's sign-off report comes from its run fed at the top's M7 crossings
-TILE_IR_REPORT ?= $(BUILD)/signoff/rmu_tile/report.json
-TOP_IR_REPORT ?= $(BUILD)/signoff/rmu/report.json
+TILE_IR_REPORT ?= $(BUILD)/signoff/$(TILE_NAME)/report.json
+TOP_IR_REPORT ?= $(BUILD)/signoff/$(TOP_NAME)/report.json
 metrics-ir:
 	@mkdir -p $(METRICS)
 	python3 scripts/metrics/ir_total.py $(TILE_IR_REPORT) $(TOP_IR_REPORT)
@@ -129,7 +129,7 @@ metrics-drop-maps:
 
 # bump map over the tile outlines
 # the planted faults run first, so that a script that takes bad input leaves no picture
-TOP_BUILD ?= $(BUILD)/top
+TOP_BUILD ?= $(GRADE_BUILD)/top
 .PHONY: bump-map
 bump-map: $(TOP_BUILD)/bumps.png
 

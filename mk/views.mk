@@ -1,4 +1,4 @@
-VIEWS ?= $(BUILD)/views
+VIEWS ?= $(GRADE_BUILD)/views
 VIEW_ROLES ?= slow typical fast
 VIEW_CHECK := $(VIEWS)/check
 VIEW_GRID := $(VIEWS)/grid
@@ -17,17 +17,17 @@ check_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 # for the views' parasitics (VIEW_PARASITICS in tools/views.mk). The stamp keeps
 # the checksum of the DEF that was extracted; sign-off writes the DEF anew, with
 # the groups in another order, so its own copy is not compared.
-$(call signoff_parasitics,rmu_tile)/done: signoff/rmu_tile.toml $(BUILD)/tile/final.def $(BUILD)/tile/final.gds
+$(call signoff_parasitics,rmu_tile)/done: $(TILE_CONFIG) $(GRADE_BUILD)/tile/final.def $(GRADE_BUILD)/tile/final.gds
 	@mkdir -p $(dir $(@D))
-	signoff run signoff/rmu_tile.toml --only parasitics -j $(SIGNOFF_CORES) --out $(@D) > $(@D).log 2>&1 \
+	signoff run $(TILE_CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out $(@D) > $(@D).log 2>&1 \
 	  || { tail -5 $(@D).log; exit 1; }
-	@md5sum $(BUILD)/tile/final.def > $@
-$(call signoff_parasitics,rmu)/done: signoff/rmu.toml $(BUILD)/top/final.def $(BUILD)/top/final.gds \
-  $(BUILD)/tile/final.gds $(foreach role,$(VIEW_ROLES),$(BUILD)/tile/rmu_tile_$(role).lib)
+	@md5sum $(GRADE_BUILD)/tile/final.def > $@
+$(call signoff_parasitics,rmu)/done: $(TOP_CONFIG) $(GRADE_BUILD)/top/final.def $(GRADE_BUILD)/top/final.gds \
+  $(GRADE_BUILD)/tile/final.gds $(foreach role,$(VIEW_ROLES),$(GRADE_BUILD)/tile/rmu_tile_$(role).lib)
 	@mkdir -p $(dir $(@D))
-	signoff run signoff/rmu.toml --only parasitics -j $(SIGNOFF_CORES) --out $(@D) > $(@D).log 2>&1 \
+	signoff run $(TOP_CONFIG) --only parasitics -j $(SIGNOFF_CORES) --out $(@D) > $(@D).log 2>&1 \
 	  || { tail -5 $(@D).log; exit 1; }
-	@md5sum $(BUILD)/top/final.def > $@
+	@md5sum $(GRADE_BUILD)/top/final.def > $@
 
 # Liberty views: port timing in OpenSTA, the timer of sign-off, over a grid of
 # clock slews, input slews and output loads (scripts/views/characterize.tcl), one
@@ -67,23 +67,23 @@ endef
 
 # $(1) corner role; a grid file's stem names its share (input<clock slew> or load<load>)
 define view_grid_rules
-$(VIEW_GRID)/rmu_tile_$(1)_between_%.grid: $(GRID_SCRIPTS) $(BUILD)/tile/final.v $(VIEWS)/rmu_tile/rmu_tile_$(1).spef \
+$(VIEW_GRID)/rmu_tile_$(1)_between_%.grid: $(GRID_SCRIPTS) $(GRADE_BUILD)/tile/final.v $(VIEWS)/rmu_tile/rmu_tile_$(1).spef \
   constraints/rmu_tile.sdc
-	$$(call view_grid,rmu_tile,$(1),$(BUILD)/tile/final.v,constraints/rmu_tile.sdc,$$(call between_phase,$$*))
-$(VIEW_GRID)/rmu_tile_$(1)_%.grid: $(GRID_SCRIPTS) $(BUILD)/tile/final.v $(VIEWS)/rmu_tile/rmu_tile_$(1).spef \
+	$$(call view_grid,rmu_tile,$(1),$(GRADE_BUILD)/tile/final.v,constraints/rmu_tile.sdc,$$(call between_phase,$$*))
+$(VIEW_GRID)/rmu_tile_$(1)_%.grid: $(GRID_SCRIPTS) $(GRADE_BUILD)/tile/final.v $(VIEWS)/rmu_tile/rmu_tile_$(1).spef \
   constraints/rmu_tile.sdc
-	$$(call view_grid,rmu_tile,$(1),$(BUILD)/tile/final.v,constraints/rmu_tile.sdc,$$(call grid_phase,$$*))
+	$$(call view_grid,rmu_tile,$(1),$(GRADE_BUILD)/tile/final.v,constraints/rmu_tile.sdc,$$(call grid_phase,$$*))
 $(VIEWS)/rmu_tile/rmu_tile_$(1).lib: $(LIBERTY_SCRIPTS) $(call view_grids,rmu_tile,$(1)) $(VIEWS)/rmu_tile/rmu_tile.lef
 	python3 scripts/views/write_liberty.py $$@ $(VIEWS)/rmu_tile/rmu_tile.lef $(call view_kit_lib,$(1)) \
 	  $(call view_grids,rmu_tile,$(1))
 
-$(VIEW_GRID)/rmu_$(1)_between_%.grid: $(GRID_SCRIPTS) $(BUILD)/top/final.v $(VIEWS)/rmu/rmu_$(1).spef constraints/rmu.sdc \
+$(VIEW_GRID)/rmu_$(1)_between_%.grid: $(GRID_SCRIPTS) $(GRADE_BUILD)/top/final.v $(VIEWS)/rmu/rmu_$(1).spef constraints/rmu.sdc \
   $(VIEWS)/rmu_tile/rmu_tile_$(1).lib
-	$$(call view_grid,rmu,$(1),$(BUILD)/top/final.v,constraints/rmu.sdc,$$(call between_phase,$$*) \
+	$$(call view_grid,rmu,$(1),$(GRADE_BUILD)/top/final.v,constraints/rmu.sdc,$$(call between_phase,$$*) \
 	  VIEWS_TILE_LIBERTY=$(VIEWS)/rmu_tile/rmu_tile_$(1).lib)
-$(VIEW_GRID)/rmu_$(1)_%.grid: $(GRID_SCRIPTS) $(BUILD)/top/final.v $(VIEWS)/rmu/rmu_$(1).spef constraints/rmu.sdc \
+$(VIEW_GRID)/rmu_$(1)_%.grid: $(GRID_SCRIPTS) $(GRADE_BUILD)/top/final.v $(VIEWS)/rmu/rmu_$(1).spef constraints/rmu.sdc \
   $(VIEWS)/rmu_tile/rmu_tile_$(1).lib
-	$$(call view_grid,rmu,$(1),$(BUILD)/top/final.v,constraints/rmu.sdc,$$(call grid_phase,$$*) \
+	$$(call view_grid,rmu,$(1),$(GRADE_BUILD)/top/final.v,constraints/rmu.sdc,$$(call grid_phase,$$*) \
 	  VIEWS_TILE_LIBERTY=$(VIEWS)/rmu_tile/rmu_tile_$(1).lib)
 $(VIEWS)/rmu/rmu_$(1).lib: $(LIBERTY_SCRIPTS) $(call view_grids,rmu,$(1)) $(VIEWS)/rmu/rmu.lef $(VIEWS)/rmu_tile/rmu_tile_$(1).lib
 	python3 scripts/views/write_liberty.py $$@ $(VIEWS)/rmu/rmu.lef $(call view_kit_lib,$(1)) \
@@ -115,11 +115,11 @@ views: view-files check-views
 # the sessions can run side by side under make -j
 check-views-tile-%: $(VIEWS)/rmu_tile/rmu_tile_%.lib $(VIEWS)/rmu_tile/rmu_tile_%.spef \
   $(VIEW_GRID)/rmu_tile_%_between_input.grid $(foreach load,$(BETWEEN_LOADS),$(VIEW_GRID)/rmu_tile_%_between_load$(load).grid)
-	$(call view_check,rmu_tile,$*,$(BUILD)/tile/final.v,constraints/rmu_tile.sdc)
+	$(call view_check,rmu_tile,$*,$(GRADE_BUILD)/tile/final.v,constraints/rmu_tile.sdc)
 
 check-views-top-%: $(VIEWS)/rmu/rmu_%.lib $(VIEWS)/rmu/rmu_%.spef $(VIEWS)/rmu_tile/rmu_tile_%.lib \
   $(VIEW_GRID)/rmu_%_between_input.grid $(foreach load,$(BETWEEN_LOADS),$(VIEW_GRID)/rmu_%_between_load$(load).grid)
-	$(call view_check,rmu,$*,$(BUILD)/top/final.v,constraints/rmu.sdc,VIEWS_TILE_LIBERTY=$(VIEWS)/rmu_tile/rmu_tile_$*.lib,\
+	$(call view_check,rmu,$*,$(GRADE_BUILD)/top/final.v,constraints/rmu.sdc,VIEWS_TILE_LIBERTY=$(VIEWS)/rmu_tile/rmu_tile_$*.lib,\
 	  $(VIEWS)/rmu_tile/rmu_tile_$*.lib)
 
 # planted faults in the tile's and the top's slow views

@@ -65,3 +65,29 @@ proc clock_summary {file clock} {
   }
   close $out
 }
+
+# Gate ahead of detailed routing: the tracks over capacity in a global route's
+# congestion report, summed over its edges, against the most that a setting allows.
+# No setting, no gate. A missing report means no edge was over capacity.
+proc overflow_gate {report setting} {
+  set most [flow_setting $setting ""]
+  if {$most eq ""} {
+    return
+  }
+  set over 0
+  set edges 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+        incr over $tracks
+        incr edges
+      }
+    }
+    close $file
+  }
+  puts "overflow gate: $over tracks over capacity on $edges edges in [file tail $report], $most at most"
+  if {$over > $most} {
+    error "global route: $over tracks over capacity in [file tail $report], more than $most ($setting)"
+  }
+}

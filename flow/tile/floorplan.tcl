@@ -27,11 +27,19 @@ foreach inst [$block getInsts] {
 
 # Core of 1:2 at the starting utilization, taps included. The taps follow the
 # outline, so the first pass measures them and the second sizes the core with them.
+# A speed grade other than the released one keeps the released outline, given in
+# sites and rows.
+set fixed_sites [flow_setting FLOW_CORE_SITES ""]
+set fixed_rows [flow_setting FLOW_CORE_ROWS ""]
 set tap_area 0.0
 for {set pass 0} {$pass < 2} {incr pass} {
   set core_area [expr {($cell_area + $tap_area) / $core_utilization}]
   set sites [expr {int(round(sqrt($core_area / $core_aspect) / $site_width))}]
   set rows [expr {2 * int(round($core_area / ($sites * $site_width) / $row_height / 2))}]
+  if {$fixed_sites ne ""} {
+    set sites $fixed_sites
+    set rows $fixed_rows
+  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
       odb::dbInst_destroy $inst

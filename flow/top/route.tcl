@@ -41,7 +41,9 @@ flow_hook ROUTE_REPORTS
 stage_reports global_route $reports
 flow_hook ROUTE_CONSTRAINTS
 
-# detailed route
+# detailed route, once global routing is no worse than the gate allows
+overflow_gate $reports/route_congestion.rpt ROUTE_OVERFLOW_MOST
+overflow_gate $reports/route_congestion_repair.rpt ROUTE_REPAIR_OVERFLOW_MOST
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter [flow_setting ROUTE_ITERATIONS 64] -verbose 1
 
 write_db $build/route.odb

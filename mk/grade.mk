@@ -1,0 +1,20 @@
+# layout settings of each speed grade (doc/plan.rst, "Speed grades"), passed to the
+# layout sessions in their environment (flow_setting in flow/common/kit.tcl); the
+# released grade keeps every default
+TILE_GRADE_SETTINGS :=
+TOP_GRADE_SETTINGS :=
+GRADE_ROUTE_GATES :=
+
+ifeq ($(GRADE),g1500)
+# the released layout's tile outline, kept as it is rather than derived from the netlist
+TILE_GRADE_SETTINGS += FLOW_CORE_SITES=884 FLOW_CORE_ROWS=354
+
+# detailed routing starts only with global routing no worse than the released
+# grade's: tracks over capacity before and after the repairs on global routes
+TILE_GRADE_SETTINGS += ROUTE_OVERFLOW_MOST=1 ROUTE_REPAIR_OVERFLOW_MOST=1
+TOP_GRADE_SETTINGS += ROUTE_OVERFLOW_MOST=46 ROUTE_REPAIR_OVERFLOW_MOST=32
+GRADE_ROUTE_GATES := tile:route_congestion:1 tile:route_congestion_repair:1 \
+  top:route_congestion:46 top:route_congestion_repair:32
+else ifneq ($(GRADE),)
+$(error GRADE is empty (the released grade) or g1500, not $(GRADE))
+endif

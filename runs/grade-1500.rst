@@ -1,0 +1,73 @@
+1,500 MHz speed grade
+=====================
+
+Gap at 666.6 ps
+---------------
+
+The released layouts of release 1.0.1 (commit e1bc304) were timed with OpenSTA 3.1.0 at the 1,500 MHz grade's constraints (``RMU_GRADE=g1500``, clock period 666.6 ps) and once more at the released 740.7 ps (``RMU_GRADE`` unset). Each level was timed alone (the top with the tile's hand-off views ``rmu_tile_slow.lib`` and ``rmu_tile_fast.lib``), and both levels flat, on sign-off's own extraction of each level. Setup was timed at SS in ``func`` and ``shift``, hold at FF in ``func`` and ``shift``, one corner a session. Every figure below comes from scripts/metrics/grade_gap.tcl.
+
+The inputs were copied to build/scratch/gap/released before timing and read from there. The copied DEFs carry the md5 sums that the release's parasitics runs recorded (``1bdfd921...`` for the tile, ``6cfe705d...`` for the top), so the extraction belongs to these layouts, and no driver was left without parasitics in any session.
+
+Each session was run from the project's root, for example::
+
+  METRICS_BUILD=build/scratch/gap/released RMU_GRADE=g1500 METRICS_LEVEL=flat \
+    METRICS_CORNER=SS METRICS_MODE=func METRICS_OUTPUT=build/scratch/gap/flat_SS_func_g1500.txt \
+    sta -no_splash -exit scripts/metrics/grade_gap.tcl
+
+``METRICS_LEVEL`` is ``tile``, ``top`` or ``flat``, ``METRICS_CORNER`` is ``SS`` (setup) or ``FF`` (hold), and ``METRICS_BUILD`` defaults to build/. The summary goes to the output file, the class rows to a ``.tsv`` beside it, and the reports to ``.paths`` and ``.classes``. A flat session takes about 8 minutes.
+
+========  ===========  ==========  =========  ===========  ==========  ==========
+Level     Setup at     TNS at      Failing    Setup at     Hold, FF    Hold, FF
+          666.6 ps     666.6 ps    endpoints  740.7 ps     ``func``    ``shift``
+========  ===========  ==========  =========  ===========  ==========  ==========
+tile      -36.5        -511.4      34         +37.6        +8.0        +8.0
+top       -6.9         -14.9       4          +64.4        +2.3        +3.7
+flat      -36.5        -4,106.6    276        +37.6        +8.0        +8.0
+========  ===========  ==========  =========  ===========  ==========  ==========
+
+The worst path of each class is given below (flat, SS, ``func`` unless noted, slacks in ps). The level column is the slack of the same class timed at its own level alone at 666.6 ps. Cell and wire delay split the data path from the launch register's clock pin (clock to output included) to the endpoint; for the header inputs they start at the port, after the 297 ps input delay. Stages and threshold flavours count the launch register and every gate on the path.
+
+=====================  ==================================================  ========  ========  ========  =======  ======  ======  ========
+Class                  Startpoint -> endpoint                              666.6     740.7     Level     Cell     Wire    Stages  R/L/SL
+=====================  ==================================================  ========  ========  ========  =======  ======  ======  ========
+tile compare           ``u_tile1`` entry 22 ``lo_a[2]`` -> entry 22        -36.5     +37.6     -36.5     625.5    2.2     14      3/8/3
+                       ``match``
+priority encode,       ``u_tile6`` entry 26 ``match`` -> group 3           +70.4     +144.5    +70.4     479.6    20.2    8       8/0/0
+group                  ``action[3]``
+priority encode,       ``u_tile3`` group 0 ``hit`` -> ``match_action[1]``  +104.0    +178.1    +104.0    469.4    16.6    7       5/1/1
+tile
+crossbar               ``u_input.containers[31]`` ->                       +9.1      +83.2     +9.1      526.3    36.8    7       4/3/0
+                       ``u_crossbar.keys[127]``
+column merge           ``u_tile1/match_hit`` -> ``u_column0.entry[2]``     +92.5     +166.6    +91.2     426.2    17.2    7       6/0/1
+final merge            ``u_column0.south_wins`` ->                         -4.0      +70.1     -4.0      534.6    20.6    10      10/0/0
+                       ``u_final_merge.res_entry[2]``
+header inputs          ``hdr_data[537]`` -> ``u_input.containers[537]``    +15.5     +56.6     +36.7     234.9    5.2     6       6/0/0
+result outputs         ``u_final_merge.res_valid`` -> ``res_valid``        +137.8    +174.9    +116.7    197.8    10.9    4       1/3/0
+``hdr_ready``          ``u_reset.header_rst_n`` -> ``hdr_ready``           +138.4    +175.5    +117.3    176.8    20.4    3       0/0/3
+lock-up into latch     ``u_tile6/s3_key_a[29]`` -> ``scan_lockup13``       +36.3     +73.4     +34.4     210.3    18.1    3       2/0/1
+lock-up out of latch   ``scan_lockup4`` -> ``u_input.containers[8]`` (SI)  +121.1    +158.2    +121.1    94.2     17.2    2       1/1/0
+lock-up, ``shift``     same two paths, 10 ns shift clock in both grades    +4,703.0  +4,703.0  +4,701.1  n/a      n/a     n/a     n/a
+                       (into, out of)                                      +4,787.8  +4,787.8  +4,787.8
+APB, ``pclk`` to       ``u_apb.request_wdata[2]`` ->                       +176.8    +250.8    +176.8    342.7    114.8   5       5/0/0
+``clk``                ``u_config.wdata[2]``
+APB, ``clk`` to        ``u_config.ready_count[6]`` ->                      +179.5    +253.5    +179.5    391.2    39.7    6       2/3/1
+``pclk``               ``u_apb.u_ready_sync.first_stage``
+=====================  ==================================================  ========  ========  ========  =======  ======  ======  ========
+
+Entries are numbered across the tile's groups (entry 22 is ``g_group[2].u_group.g_entry[6]``, entry 26 is ``g_group[3].u_group.g_entry[2]``). The eight tiles carry one netlist and one extraction, so their internal paths tie. At 740.7 ps the compare and tile encode rows were reported in ``u_tile4`` and ``u_tile2`` at the same slack as the tiles named above. Every other worst path is the same at both periods. The top timed alone reads the column merge and the lock-up input through the tile's view, and its port budgets count from its own mean clock arrival (375.9 ps against 391.4 ps flat), which moves the port rows by up to 21 ps.
+
+The output paths, flat at SS (the mean clock arrival at the unit's registers is 391.4 ps):
+
+=============  ============================  ==============  =============================
+Port           Launch clock minus mean       Clock to        Buffers and wire to the pin
+               arrival                       output
+=============  ============================  ==============  =============================
+``res_valid``  +0.0 (launch at 391.4)        84.6            124.0 (10.9 of it wire)
+``hdr_ready``  +10.9 (launch at 402.4)       50.8            146.3 (20.4 of it wire)
+=============  ============================  ==============  =============================
+
+Two classes fall short at 666.6 ps. The tile's compare path misses by 36.5 ps at 34 endpoints in every tile (272 flat), and the final merge misses by 4.0 ps. The top's configuration read path (``u_config.address[2]`` to ``u_config.response_rdata[0]``) is its worst at -6.9 ps and belongs to none of these classes. The crossbar (+9.1 ps) and the header inputs (+15.5 ps) keep the least margin among the passing classes.
+
+Register-to-register paths lose 74.1 ps against 740.7 ps, and the APB crossings lose 74.0 ps because their bound goes from 740 to 666 ps. The header inputs lose 41.1 ps and the outputs 37.1 ps, since their budgets shrink with the period. The lock-up latches lose 37.05 ps because they are checked at the falling edge.
+
+Every class is cell-dominated. Wire is 0.4% of the compare path's 627.7 ps, and 14 small AND-OR and OR-AND gates (8 LVT and 3 SLVT) make up the rest of that path. Wire stays under 7% of every register-to-register path of the core and is larger only on short paths: 15% out of the lock-up latches and 25% on the ``pclk`` to ``clk`` crossing. Hold passes at FF in both modes with at least 2.3 ps (the top alone, ``hdr_data[217]``). Hold was timed only with the 1,500 MHz constraints. The APB hold checks are false paths, so no hold figure is given for the crossings.
