@@ -88,6 +88,21 @@ proc overflow_gate {report setting} {
   }
   puts "overflow gate: $over tracks over capacity on $edges edges in [file tail $report], $most at most"
   if {$over > $most} {
+    # A miss lets detailed routing go on only where the pending list names the
+    # level's gate (a row starting LEVEL:route_gate); it stays an open item.
+    set level [flow_setting ROUTE_GATE_LEVEL ""]
+    set pending [flow_setting ROUTE_GATE_PENDING signoff/pending]
+    if {$level ne "" && [file exists $pending]} {
+      set file [open $pending]
+      set rows [split [read $file] \n]
+      close $file
+      foreach row $rows {
+        if {[regexp {^(\S+)} $row -> key] && $key eq "$level:route_gate"} {
+          puts "overflow gate: listed as pending for $level, detailed routing goes on with the miss open"
+          return
+        }
+      }
+    }
     error "global route: $over tracks over capacity in [file tail $report], more than $most ($setting)"
   }
 }

@@ -53,7 +53,7 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 10]
-repair_timing -hold -hold_margin [flow_setting HOLD_MARGIN 0]
+repair_timing -hold -hold_margin [flow_setting HOLD_MARGIN 0] {*}[flow_setting HOLD_REPAIR_OPTIONS ""]
 detailed_placement
 check_placement
 

@@ -37,7 +37,7 @@ detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter [flow_setting R
 # extracted wires with a small margin.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
 global_route -start_incremental
-repair_timing -hold -hold_margin [flow_setting ECO_HOLD_MARGIN 4]
+repair_timing -hold -hold_margin [flow_setting ECO_HOLD_MARGIN 4] {*}[flow_setting HOLD_REPAIR_OPTIONS ""]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/eco_congestion_hold.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter [flow_setting ROUTE_ITERATIONS 64] -verbose 1

@@ -23,16 +23,28 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # global route and repair on its wires
-global_route -congestion_report_file $reports/route_congestion.rpt
+# A grade may give the router more rip-up passes against overflow.
+set route_options {}
+set passes [flow_setting ROUTE_CONGESTION_ITERATIONS ""]
+if {$passes ne ""} {
+  lappend route_options -congestion_iterations $passes
+}
+global_route {*}$route_options -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 5]
-repair_timing -hold -hold_margin [flow_setting HOLD_MARGIN 0]
+repair_timing -hold -hold_margin [flow_setting HOLD_MARGIN 0] {*}[flow_setting HOLD_REPAIR_OPTIONS ""]
 
 # legalize the repairs and route them again
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_route -end_incremental {*}$route_options -congestion_report_file $reports/route_congestion_repair.rpt
+
+# The incremental route leaves the overflow of the repaired nets to passes around
+# it. A grade may route every net again on the repaired netlist instead.
+if {[flow_setting ROUTE_AFTER_REPAIR incremental] eq "whole"} {
+  global_route {*}$route_options -congestion_report_file $reports/route_congestion_repair.rpt
+}
 check_placement
 
 write_db $build/global_route.odb
