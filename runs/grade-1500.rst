@@ -71,3 +71,32 @@ Two classes fall short at 666.6 ps. The tile's compare path misses by 36.5 ps at
 Register-to-register paths lose 74.1 ps against 740.7 ps, and the APB crossings lose 74.0 ps because their bound goes from 740 to 666 ps. The header inputs lose 41.1 ps and the outputs 37.1 ps, since their budgets shrink with the period. The lock-up latches lose 37.05 ps because they are checked at the falling edge.
 
 Every class is cell-dominated. Wire is 0.4% of the compare path's 627.7 ps, and 14 small AND-OR and OR-AND gates (8 LVT and 3 SLVT) make up the rest of that path. Wire stays under 7% of every register-to-register path of the core and is larger only on short paths: 15% out of the lock-up latches and 25% on the ``pclk`` to ``clk`` crossing. Hold passes at FF in both modes with at least 2.3 ps (the top alone, ``hdr_data[217]``). Hold was timed only with the 1,500 MHz constraints. The APB hold checks are false paths, so no hold figure is given for the crossings.
+
+Global-route gate
+-----------------
+
+Detailed routing of a grade's level starts only when global routing is no worse than the released grade's: at the top, 46 tracks over capacity before the repairs on global routes and 32 after (``ROUTE_OVERFLOW_MOST`` and ``ROUTE_REPAIR_OVERFLOW_MOST`` in mk/grade.mk, read from the router's congestion reports). The grade's tile passes (no edge over capacity). The grade's top, laid out from the released netlist with the released settings, is 32 tracks over before its repairs and 39 after, all with free tracks beside them. 25 of the 39 lie where the west strip meets the spine over tile column 0 (x 36 to 39 um, y 101 to 108 um): the APB request and response nets and the header registers' nets turn east there into the spine, just above the tile's top edge, where the lowest gcell row has a horizontal capacity of 7. The released grade's top has its worst overflow in the same corner (31 tracks there before its repairs, 11 after). The rest lie in the spine's crossbar (x 50 to 65 um).
+
+Each setting below was run once from the grade's top floorplan or tree, at four threads, in a build folder of its own, and read at the gate. The first three rows ran in a build that was not kept; the others are from commit ea3fbc7's scripts (the settings are named in flow/top).
+
+=====================================================  ==============  ==============
+Setting of the grade's top                              before repairs  after repairs
+=====================================================  ==============  ==============
+released settings                                      32              39
+hold repair only on missed endpoints, margin 2 ps      32              52
+the same, margin 4 ps                                  32              41
+no buffer removal in the route stage's setup repair    32              55
+whole global route again after the repairs             32              42
+placement density 0.5 (0.6 released)                   27              101
+placement density 0.7, no setup margin                 98              90
+200 rip-up passes in global routing                    32              39
+routability-driven placement option                    32              39
+placer's congestion aim 0.8 (0.9 under the aim)        305             271
+congestion aim 0.8, no setup margin                    176             174
+congestion aim 0.7, no setup margin                    171             127
+no setup margin in the tree's and route's repairs      37              34
+the same, corner box at most 40% cells                 47              44
+the same, corner box at most 60% cells                 136             95
+=====================================================  ==============  ==============
+
+The corner box was x 36.72 to 46 um, y 101.79 to 108 um; a wider box (x 30 to 46 um, y 96 to 108 um) at 40% left placement illegal (DPL-0033). Spreading cells, by density or by the placer's congestion aim, moved more of the corner's cells away from the nets that they join and made the crossing worse; the best setting, no setup margin, reached 34 tracks but left 8.8 ps of setup slack at global route against 24.1 ps with the released margins, and was not adopted. The gate stays open for the grade's top (signoff/pending, ``rmu_g1500:route_gate``), with 34 tracks as the best figure. The lever that these runs point to is the corner itself: the APB and header registers' nets enter the spine over its lowest 7 um, and only placing their endpoints along the spine's west edge, or a wider opening between strip and spine, would spread them; neither was tried, and the outline is fixed.
