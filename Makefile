@@ -125,7 +125,7 @@ check-routed: $(GRADE_BUILD)/tile/final.odb $(GRADE_BUILD)/top/final.odb
 	sh tests/routed_faults.sh $(GRADE_BUILD)/tile/reports
 	$(foreach gate,$(GRADE_ROUTE_GATES),sh tests/overflow_gate/run.sh \
 	  $(GRADE_BUILD)/$(word 1,$(subst :, ,$(gate)))/reports/$(word 2,$(subst :, ,$(gate))).rpt $(word 3,$(subst :, ,$(gate))) \
-	  $(if $(filter tile,$(word 1,$(subst :, ,$(gate)))),$(TILE_NAME),$(TOP_NAME)) &&) true
+	  flow.$(if $(filter tile,$(word 1,$(subst :, ,$(gate)))),$(TILE_NAME),$(TOP_NAME)) &&) true
 
 early: $(GRADE_BUILD)/tile/place.odb $(GRADE_BUILD)/top/place.odb
 	signoff run $(TILE_CONFIG) --early $(GRADE_BUILD)/tile/place.def --out $(BUILD)/signoff/$(TILE_NAME).early

@@ -14,9 +14,10 @@ TILE_GRADE_SETTINGS += FLOW_CORE_SITES=884 FLOW_CORE_ROWS=354
 TILE_GRADE_SETTINGS += ROUTE_OVERFLOW_MOST=1 ROUTE_REPAIR_OVERFLOW_MOST=1
 TOP_GRADE_SETTINGS += ROUTE_OVERFLOW_MOST=46 ROUTE_REPAIR_OVERFLOW_MOST=32
 # a gate that is missed lets detailed routing go on only while signoff/pending
-# lists it for the level (LEVEL:route_gate), as an open item
-TILE_GRADE_SETTINGS += ROUTE_GATE_LEVEL=rmu_tile_g1500
-TOP_GRADE_SETTINGS += ROUTE_GATE_LEVEL=rmu_g1500
+# lists it for the level (flow.LEVEL:route_gate), as an open item; the key is
+# the project's own, since the gate is no check of sign-off's
+TILE_GRADE_SETTINGS += ROUTE_GATE_LEVEL=flow.rmu_tile_g1500
+TOP_GRADE_SETTINGS += ROUTE_GATE_LEVEL=flow.rmu_g1500
 GRADE_ROUTE_GATES := tile:route_congestion:1 tile:route_congestion_repair:1 \
   top:route_congestion:46 top:route_congestion_repair:32
 else ifneq ($(GRADE),)
