@@ -33,3 +33,19 @@ rmu_tile,setup_slack_ns,0.037642
 rmu_tile,synth_cells,16485
 rmu_tile,timed_endpoints,29590
 rmu_tile,wire_length_um,141202
+rmu_tile_g1500,bench_latency_cycles,8
+rmu_tile_g1500,bench_lookups_per_cycle,1
+rmu_tile_g1500,bench_workload_end_ns,55529.8
+rmu_tile_g1500,bench_workload_start_ns,53532.3
+rmu_tile_g1500,cell_area_um2,3753.58
+rmu_tile_g1500,core_area_um2,4562.61
+rmu_tile_g1500,die_area_um2,4876.84
+rmu_tile_g1500,excepted_endpoints,0
+rmu_tile_g1500,exceptions,1
+rmu_tile_g1500,hold_slack_ns,0.007721
+rmu_tile_g1500,period_ns,0.6666
+rmu_tile_g1500,power_mw,6.26905
+rmu_tile_g1500,setup_slack_ns,0.039276
+rmu_tile_g1500,synth_cells,16485
+rmu_tile_g1500,timed_endpoints,29590
+rmu_tile_g1500,wire_length_um,139592

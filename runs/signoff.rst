@@ -31,6 +31,36 @@ coverage                          100% of lines (86) and branches (15)
 RTL simulation                    23.3 s for the nine bench runs
 ================================  ==========================================
 
+Grade g1500 tile, run signoff-tile-g1500-1
+------------------------------------------
+
+``signoff run signoff/rmu_tile_g1500.toml -j 10 --record``, started at commit 9d56db3 on the grade's tile rebuilt by ``make GRADE=g1500 route`` from the released grade's synthesized netlist, with the grade's hand-off views of the tile as committed in views/g1500/rmu_tile. 22 minutes. Verdict: **SIGNOFF PASS** (29 checks passed; frozen, macros, antenna, levels and record not applicable). runs/signoff.csv holds its figures under ``rmu_tile_g1500``.
+
+::
+
+   PASS  slack        30 of 30 items passed, 123 s
+   PASS  drc          3 of 3 items passed, 940 s
+   PASS  mutants      2 of 2 items passed, 1018 s
+   PASS  ir           2 of 2 items passed, 1128 s
+   PASS  gatesim      18 of 18 items passed, 1193 s
+   SIGNOFF PASS rmu_tile_g1500: 29 passed; not applicable: frozen, macros, antenna, levels, record
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+period                            666.6 ps
+setup slack, func SS              +39.3 ps (TT +123.4 ps, FF +161.5 ps)
+hold slack, FF                    +7.7 ps in both modes (SS +22.7 ps)
+clock latency, skew               217.9 ps mean at SS, 28.5 ps skew
+port skew, clock slew at TT       20.9 ps, 26.0 ps
+cells, area                       16,485 synthesized, 18,698 placed, 3,753.6 um2
+die area                          4,876.8 um2 (goal at most 4,877)
+power (TT, peak workload)         6.27 mW
+static drop VDD / VSS             0.279% / 0.242% (limit 0.5%), fed at the M7 crossings
+DRC                               0 violations (28,384 markers in rules that a stock block also breaks)
+mutants                           30 of 30 and 20 of 20 control mutants caught
+================================  ==========================================
+
 Top, run signoff-top-2
 ----------------------
 
