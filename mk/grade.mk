@@ -9,6 +9,15 @@ ifeq ($(GRADE),g1500)
 # the released layout's tile outline, kept as it is rather than derived from the netlist
 TILE_GRADE_SETTINGS += FLOW_CORE_SITES=884 FLOW_CORE_ROWS=354
 
+# the top's corner where the west strip meets the spine: the APB logic that only
+# the APB registers and ports feed stays in the APB fence, and the APB registers'
+# scan enables get a buffer of their own there (runs/grade-1500.rst,
+# "Global-route gate")
+TOP_GRADE_SETTINGS += FENCE_CONES=apb:u_apb.*:apb_* SCAN_ENABLE_FENCE_BUFFERS=apb
+# repeaters that the legalizer left outside the fences, far from their driver and
+# loads, go back beside them in the ECO stage (more than 20 um off)
+TOP_GRADE_SETTINGS += ECO_STRAY_LIMIT=20
+
 # detailed routing starts only with global routing no worse than the released
 # grade's: tracks over capacity before and after the repairs on global routes
 TILE_GRADE_SETTINGS += ROUTE_OVERFLOW_MOST=1 ROUTE_REPAIR_OVERFLOW_MOST=1

@@ -97,6 +97,18 @@ congestion aim 0.7, no setup margin                    171             127
 no setup margin in the tree's and route's repairs      37              34
 the same, corner box at most 40% cells                 47              44
 the same, corner box at most 60% cells                 136             95
+the APB registers' scan enables on a buffer of their   27              45
+own, inserted before placement
+the same, and the APB clock's multiplexer in the APB   73              141
+registers' fence
+the same buffer, and the logic that only the APB       **40**          **22**
+registers and ports feed in the APB fence (adopted)
 =====================================================  ==============  ==============
 
-The corner box was x 36.72 to 46 um, y 101.79 to 108 um; a wider box (x 30 to 46 um, y 96 to 108 um) at 40% left placement illegal (DPL-0033). Spreading cells, by density or by the placer's congestion aim, moved more of the corner's cells away from the nets that they join and made the crossing worse; the best setting, no setup margin, reached 34 tracks but left 8.8 ps of setup slack at global route against 24.1 ps with the released margins, and was not adopted. The gate stays open for the grade's top (signoff/pending, ``rmu_g1500:route_gate``), with 34 tracks as the best figure. The lever that these runs point to is the corner itself: the APB and header registers' nets enter the spine over its lowest 7 um, and only placing their endpoints along the spine's west edge, or a wider opening between strip and spine, would spread them; neither was tried, and the outline is fixed.
+The last three rows ran from the scripts of this section's commit, with the settings ``SCAN_ENABLE_FENCE_BUFFERS=apb``, ``FENCE_CELLS=apb:u_apb_clock_mux.*`` and ``FENCE_CONES=apb:u_apb.*:apb_*`` (flow/top/place.tcl), in build/exp/seb, build/exp/mux and build/exp/cone, and the last one again in build/g1500/top with the grade's settings (mk/grade.mk), with the same figures. They follow a reading of the released-settings run's global-route database. Of the 30 cells that the route stage's repairs put into the box x 30 to 46 um, y 96 to 112 um, 17 are hold buffers on header inputs of containers 24 to 31 (bits 780 to 1,005), 12 are slew buffers in pairs at x 36.2 to 37.8 um, y 104.8 to 105.6 um, and one is a setup buffer. Nine of the slew buffers drive the scan enables of the APB registers, 80 um south in their fence, from branches of the scan enable's tree that stand in the corner. The overflowed edges there carry the APB write data, address and read data nets, ``pclk`` (whose first clock buffer stands in the spine at x 47.8 um, y 105.3 um), the APB clock's multiplexer output (at x 39.6 um, y 119.6 um) and its leaf nets, and the core clock's leaves. ``apb_pwdata[24]``, for one, ran from its south-edge pin through four inverters to the load-enable multiplexer of ``u_apb.request_wdata[24]`` at x 38.8 um, y 117.7 um, and back through three more to that register at x 22.4 um, y 23.5 um. The fences hold registers only, and synthesis gives the APB slave's gates no module name, so the placer had put that multiplexer, and the other gates between the APB ports and the APB registers, in the corner.
+
+A buffer of their own for the APB registers' scan enables took the corner's slew buffers away and brought the overflow before the repairs from 32 to 27 tracks, but the repairs then added 18 tracks, 28 of them in the corner. With the clock multiplexer inside the APB fence, ``clk`` and the multiplexer's select ran down the strip as well, and the overflow doubled; that setting was dropped. Keeping in the APB fence the 139 gates whose inputs come only from APB registers, APB input ports and ties, and that feed APB registers or APB output ports, left 1 track of overflow in the corner before the repairs and 4 after, and the gate passed: 40 tracks before the repairs (at most 46) and 22 after (at most 32), all in the spine's crossbar apart from those five. Setup slack at global route was +9.5 ps at SS in ``func`` (+24.1 ps with the released settings), and hold +7.2 ps at FF. These two settings are the grade's (mk/grade.mk), and the released grade leaves them empty.
+
+Routed with them, sign-off's electrical check found two pins over the 320 ps slew limit: ``rebuffer12716`` stood in the corner at x 41.0 um, y 104.8 um, 100 um from both its driver and its load, the scan input of ``u_apb.request_wdata[18]``. The ECO stage's port buffers, inserted at their pins on the south edge, stood there too. A buffer that a repair inserts inside a fence joins no group, so legalization moves it out of every fence, and at the top the nearest room outside the strip's fences is the spine's corner. The grade's ECO stage therefore moves each buffer or inverter that stands more than 20 um from the box of its driver and loads back to that box's middle, adds it to the group of the fence there, and legalizes it with every other cell held (``ECO_STRAY_LIMIT`` in flow/top/eco.tcl). The released grade's top has 79 such cells too, and passes sign-off with them, so its layout is left as released.
+
+The corner box was x 36.72 to 46 um, y 101.79 to 108 um; a wider box (x 30 to 46 um, y 96 to 108 um) at 40% left placement illegal (DPL-0033). Spreading cells, by density or by the placer's congestion aim, moved more of the corner's cells away from the nets that they join and made the crossing worse. No setup margin reached 34 tracks but left 8.8 ps of setup slack at global route against 24.1 ps with the released margins.

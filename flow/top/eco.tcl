@@ -23,12 +23,108 @@ set top_layer M7
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
+# Repeaters that the legalizer moved out of a fence: a buffer or inverter that the
+# repairs put between cells of a fence, but that joined no group, is legalized
+# outside every fence, which at the top is the spine's corner, up to 120 um from
+# its driver and loads. Each buffer or inverter farther than limit um from the
+# box of its driver and loads goes back to that box's middle, joins the group of
+# the fence there, and is legalized with every other cell held; its nets lose
+# their wires. Returns the number moved.
+proc return_stray_repeaters {limit} {
+  set block [ord::get_db_block]
+  set moves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"
+        || [[$input getNet] getSigType] ne "SIGNAL" || [[$output getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach term [[$input getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set box [[$term getInst] getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+    }
+    foreach term [[$output getNet] getITerms] {
+      if {[$term getInst] ne $inst} {
+        set box [[$term getInst] getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+    }
+    foreach net [list [$input getNet] [$output getNet]] {
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set box [$inst getBBox]
+    set off [expr {max(0, [lindex $xs 0] - [$box xMin], [$box xMin] - [lindex $xs end])
+                   + max(0, [lindex $ys 0] - [$box yMin], [$box yMin] - [lindex $ys end])}]
+    if {[ord::dbu_to_microns $off] > $limit} {
+      lappend moves [list $inst [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] \
+        [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]]
+    }
+  }
+  set held [hold_others]
+  set touched {}
+  foreach move $moves {
+    lassign $move inst x y
+    if {[$inst getGroup] eq "NULL"} {
+      foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+          if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            [lindex [$region getGroups] 0] addInst $inst
+            break
+          }
+        }
+        if {[$inst getGroup] ne "NULL"} {
+          break
+        }
+      }
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    foreach term {A Y} {
+      lappend touched [[$inst findITerm $term] getNet]
+    }
+  }
+  detailed_placement
+  release $held
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $moves] stray repeaters moved back beside their driver and loads, more than $limit um off"
+  return [llength $moves]
+}
+
 # Port buffers, and the leaves of the APB clock behind its multiplexer: these
 # came out of the tree with 17 to 19 clock pins on some 120 um of wire each,
 # 93 ps of slew at the typical corner against a limit of 60.
 global_route -start_incremental
 buffer_bare_ports BUFx2_ASAP7_75t_R
 split_clock_leaves BUFx6f_ASAP7_75t_R [flow_setting CLOCK_LEAF_WIRE 80] [flow_setting CLOCK_LEAF_PINS 6]
+# A grade may move repeaters that the legalizer left far outside the fences back
+# beside their driver and loads (limit in um).
+set stray_limit [flow_setting ECO_STRAY_LIMIT ""]
+if {$stray_limit ne ""} {
+  return_stray_repeaters $stray_limit
+}
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter [flow_setting ROUTE_ITERATIONS 64] -verbose 1
 
