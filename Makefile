@@ -93,9 +93,10 @@ signoff: route view-files check-views
 	signoff run $(TOP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) metrics check-scan check-reset
 
-# the whole sign-off of both grades, the released grade first
+# the whole sign-off of both grades, the released grade first; the layouts of
+# both grades are built side by side under make -j first
 .PHONY: signoff-grades
-signoff-grades:
+signoff-grades: route route-g1500
 	$(MAKE) signoff
 	$(MAKE) GRADE=g1500 signoff
 

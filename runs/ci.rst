@@ -26,3 +26,8 @@ The call of ci-1 took 1,304 s and exited 0. The routed top DEF of the clone was 
 Not covered by CI: the whole sign-off runs (about an hour and a half for the top, most of it DRC), the power and IR checks, the project's metrics, and the lock comparison, which needs the locked limits beside the checkout.
 
 Run ci-3, at commit 6ac62fa with the views of release 1.0.1 (which CI does not build), took 1,030 s and exited 0, on a fresh clone with an empty build folder, started with an empty environment but for PATH, FLOW_HOME and PDK_ROOT, while no other run used the machine.
+
+With the 1,500 MHz grade
+------------------------
+
+From commit 60c580f, ``make check`` also lays out grade g1500 through detailed routing (``route-g1500``, in build/g1500) and runs its routed check, its early sign-off of both placed levels and its floorplan check. The grade shares the released grade's synthesis and function checks. CI's own run of commit 6711356, the first to land with the grade's top routed past its global-route gate, passed in 1,895 s. Its steps were not timed one by one; against run ci-3 (1,030 s without the grade) the grade adds about 14 minutes, most of it the grade's top layout, which follows the released grade's top on the same three make jobs.
