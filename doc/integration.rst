@@ -158,6 +158,33 @@ Every port is constrained with a ``BUFx4_ASAP7_75t_R`` as its driver and a load 
 
 Every output is driven by a register. The port budgets of the tile, which matter only inside the block, are given in *Nisida-RMU plan*, section "Port budgets of the tile".
 
+Speed grade g1500
+-----------------
+
+The unit is also built for a 1.5 GHz core clock from the same RTL, outline, pins, grid and bumps (*Nisida-RMU plan*, section "Speed grades"). Its hand-off views stand in views/g1500, under the same names as the released grade's. Only the figures below differ from the sections above; ``pclk``, APB, the scan shift clock of 10 ns, the corners, the 5% on-chip variation and the 22 ps setup and 8 ps hold uncertainty are the same.
+
+=====================================================  ================  ================
+Figure                                                 ``func``          ``shift``
+=====================================================  ================  ================
+``clk`` period                                         666.6 ps          10 ns
+``hdr_valid``, ``hdr_data``, ``scan_in`` input delay   297 ps            297 ps (``scan_in`` 4 ns)
+``em_hit``, ``em_action`` input delay                  270 ps            270 ps
+``res_*``, ``hdr_ready``, ``scan_out`` output delay    333 ps            333 ps (``scan_out`` 4 ns)
+``rst_n``, ``presetn`` to the first synchronizer       at most 666 ps    as ``func``
+=====================================================  ================  ================
+
+The budgets keep the share of the period that the neighbouring units take at 1.35 GHz, and they count from the mean clock arrival at the unit's registers, as in the released grade. A 333 ps output budget leaves 311.6 ps inside the block for the launch register's offset from the mean, its clock to output and the wire to the pin, and the port registers stand at most 33.3 ps from the mean. The neighbouring units of a 1.5 GHz stage must be clocked with this grade's insertion delay, the mean clock arrival at the unit's registers measured from the ``clk`` pin:
+
+=====================  =================================  ==================
+Corner                 Mean clock arrival from ``clk``    Run
+=====================  =================================  ==================
+SS, 0.63 V, 100 C      398.2 ps                           signoff-top-g1500-1
+TT, 0.7 V              280.6 ps                           signoff-top-g1500-1
+FF                     214.9 ps                           signoff-top-g1500-1
+=====================  =================================  ==================
+
+These are sign-off's means over the top's port registers in ``func``; the port registers stand at most 16.8 ps from the mean at SS. The grade's mean arrival lies 21.8 ps later than the released grade's at SS, since its top was placed and its tree built anew at the shorter period.
+
 Resets and readiness
 --------------------
 
