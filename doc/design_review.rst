@@ -1,7 +1,7 @@
 Nisida-RMU design review
 ========================
 
-*Nisida-RMU plan* was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. R1 to R11 were found in the first version of the plan, R12 to R15 in a second reading of the corrected one, R16 to R20 in a reading of the redesigned power grid before it was built, and R21 by the testbench on the frozen RTL. Each case below was confirmed, and *Nisida-RMU plan* and *Nisida-RMU interface* carry the fix. The last column names the testbench run or the flow and sign-off run that shows it.
+*Nisida-RMU plan* was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. R1 to R11 were found in the first version of the plan, R12 to R15 in a second reading of the corrected one, R16 to R20 in a reading of the redesigned power grid before it was built, R21 by the testbench on the frozen RTL, and G1 to G4 in a reading of the plan of the 1,500 MHz speed grade (*Nisida-RMU plan*, section "Speed grades"). Each case below was confirmed, and *Nisida-RMU plan* and *Nisida-RMU interface* carry the fix. The last column names the testbench run or the flow and sign-off run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -95,3 +95,19 @@ Nisida-RMU design review
      - minor
      - The RTL is frozen, and the behaviour is harmless because the reset clears every ``valid`` bit, so no rule of the cut-off write can match. The interface now says that the entry's bounds and action read either their old or the staged values until it is written again. The testbench still checks ``valid`` and leaves those bounds and action unchecked until the entry is rewritten.
      - ``test=core_reset`` (24 cases of a control-word write cut by ``rst_n``)
+   * - G1. Synthesis against the grade's 666.6 ps constraints grows the netlist, and an outline derived again from it at the tile's 68% starting utilization would take at least one more site column or row pair. The locked die-area goals of 4,877 um² for the tile and 74,072 um² for the top leave no room for either.
+     - serious
+     - The grade keeps the released outline as fixed settings (884 sites by 354 rows, die of 272.16 um a side) and starts from the released grade's synthesized netlists, which keep the tile at 67.9%, and closes the period in layout.
+     - the grade's floorplan runs (``make GRADE=g1500 check-floorplan``) and the die_area figures of signoff-tile-g1500-1 (4,876.8 um²) and signoff-top-g1500-1
+   * - G2. Port budgets scaled to 297 and 333 ps could be read against the ideal clock. They count from the mean clock arrival at the unit's registers, as in the released grade (R7), so a 333 ps output budget leaves 311.6 ps for the launch register's offset from the mean, its clock to output and the wire, and sign-off allows port registers at most 33.3 ps from the mean.
+     - serious
+     - The constraints take the grade's budgets from the mean clock arrival, and *Nisida-RMU integration notes* give the grade's mean arrival at each corner, which the neighbouring units must match.
+     - the sdc, clocks and slack checks of signoff-tile-g1500-1 and signoff-top-g1500-1, and the output-path offset table of runs/grade-1500.rst
+   * - G3. Closing the grade by an RTL change would alter the released grade's layouts, and the locked testbench could not test new RTL lines.
+     - serious
+     - The RTL stays as frozen at 314d669 for both grades; the grade is closed in layout only, by settings that the released grade leaves at their defaults.
+     - the comparison of the released grade's final DEF, GDS and netlists of both levels with release 1.0.1's in release 1.1 (runs/release-1.1.rst)
+   * - G4. A global-route gate set at the grade's own overflow would let a worse layout into detailed routing. The gate is set at the released grade's top: 46 tracks over capacity before the repairs on global routes and 32 after.
+     - minor
+     - ``ROUTE_OVERFLOW_MOST`` and ``ROUTE_REPAIR_OVERFLOW_MOST`` of the grade (mk/grade.mk) stop the top's run at the released figures; the grade's top reached 40 and 22 with the APB logic kept in its fence.
+     - the grade's global-route reports (route_congestion.rpt and route_congestion_repair.rpt of ``make GRADE=g1500 route``), and the overflow gate's planted report in ``make check``

@@ -362,4 +362,4 @@ The header, exact-match and result budgets keep the share of the period that the
 
 Port budgets count from the mean clock arrival at the unit's registers in both grades. A 333 ps output budget leaves 666.6 - 333 - 22 = 311.6 ps for the launch register's offset from the mean, its clock-to-output delay and the wire to the pin. Sign-off allows port registers at most 33.3 ps from the mean at this period.
 
-The grade keeps the released layout's outline rather than deriving it again from a netlist: a tile core of 884 sites by 354 rows in a tile outline of 49.896 um by 97.740 um, the die of 272.16 um a side with the same origins, the tiles in the same places, channels of 10.584 um and one tile grid for all eight placements, fed from the same bumps. The die-area goals of 4,877 and 74,072 um2 leave no room for another site column or row pair, so a netlist grown by synthesis against the shorter period could not be given a larger outline. The grade therefore starts from the released grade's synthesized netlists, which keep the tile's starting utilization at 67.9%, and closes the period in layout, with lower threshold voltages, sizing and placement on the critical cones. Its layouts are built by the same scripts in build/g1500 (``make GRADE=g1500``), and the released grade's layouts stay as released.
+The grade keeps the released layout's outline rather than deriving it again from a netlist: a tile core of 884 sites by 354 rows in a tile outline of 49.896 um by 97.740 um, the die of 272.16 um a side with the same origins, the tiles in the same places, channels of 10.584 um and one tile grid for all eight placements, fed from the same bumps. The die-area goals of 4,877 and 74,072 um2 leave no room for another site column or row pair, so a netlist grown by synthesis against the shorter period could not be given a larger outline. The grade therefore starts from the released grade's synthesized netlists, which keep the tile's starting utilization at 67.9%, and closes the period in layout, with lower threshold voltages, sizing and placement on the critical cones. Its layouts are built by the same scripts in build/g1500 (``make GRADE=g1500``), and the released grade's layouts stay as released. The grade's top differs from the released one in three layout settings (mk/grade.mk): the gates that only the APB registers and APB ports feed are placed in the APB fence with those registers, the APB registers' scan enables have a buffer of their own there, and the ECO stage moves repeaters that legalization left far outside the strip's fences back beside their driver and loads. Without them the APB nets crossed the corner where the west strip meets the spine twice, and the top's global routing after its repairs was worse than the released grade's (runs/grade-1500.rst, "Global-route gate").

@@ -72,6 +72,45 @@ Register-to-register paths lose 74.1 ps against 740.7 ps, and the APB crossings 
 
 Every class is cell-dominated. Wire is 0.4% of the compare path's 627.7 ps, and 14 small AND-OR and OR-AND gates (8 LVT and 3 SLVT) make up the rest of that path. Wire stays under 7% of every register-to-register path of the core and is larger only on short paths: 15% out of the lock-up latches and 25% on the ``pclk`` to ``clk`` crossing. Hold passes at FF in both modes with at least 2.3 ps (the top alone, ``hdr_data[217]``). Hold was timed only with the 1,500 MHz constraints. The APB hold checks are false paths, so no hold figure is given for the crossings.
 
+Closure by class
+----------------
+
+The grade was closed in layout by the same stages as the released grade, with the flow's repairs free to use every threshold flavour and size, and with the layout settings of the next section at the top. No class needed an RTL change. The table gives each class's worst path on the grade's signed-off layouts (signoff-tile-g1500-1 and signoff-top-g1500-1), timed flat with both levels' sign-off parasitics by scripts/metrics/grade_gap.tcl, in ``func``, setup at SS and hold at FF, beside the slack of the released layouts at 666.6 ps from the gap table above. Cell and wire delay, stages and flavours are counted as above. The inputs were copied to build/scratch/gap/g1500 (the layouts' final netlists, the grade's tile views, and sign-off's SS and FF SPEF of both levels), and each session was run as::
+
+  METRICS_BUILD=build/scratch/gap/g1500 RMU_GRADE=g1500 METRICS_LEVEL=flat METRICS_CORNER=SS \
+    METRICS_MODE=func METRICS_OUTPUT=build/scratch/gap/flat_SS_func_g1500_final.txt \
+    sta -no_splash -exit scripts/metrics/grade_gap.tcl
+
+=====================  ===========  ==========  ======  ======  ======  ========  ==========
+Class                  Released at  Grade,      Cell    Wire    Stages  R/L/SL    Grade,
+                       666.6 ps     setup SS                                      hold FF
+=====================  ===========  ==========  ======  ======  ======  ========  ==========
+tile compare           -36.5        +48.7       540.0   2.2     16      2/4/10    +16.4
+priority encode,       +70.4        +144.4      413.4   21.8    8       4/3/1     +49.1
+group
+priority encode, tile  +104.0       +147.5      436.5   10.7    7       3/2/2     +36.7
+crossbar               +9.1         +62.2       499.9   11.2    8       6/2/0     +14.3
+column merge           +92.5        +124.6      380.0   30.1    5       2/2/1     +14.0
+final merge            -4.0         +93.3       457.8   15.1    8       4/3/1     +14.5
+header inputs          +15.5        +41.3       207.2   17.5    7       7/0/0     +12.2
+result outputs         +137.8       +121.5      208.3   8.9     3       1/2/0     +51.2
+``hdr_ready``          +138.4       +142.1      158.2   28.5    3       0/0/3     +73.2
+lock-up into latch     +36.3        +31.4       251.5   0.6     5       5/0/0     +42.3
+lock-up out of latch   +121.1       +124.3      89.2    22.8    2       0/1/1     +334.6
+APB, ``pclk`` to       +176.8       +233.6      361.4   37.8    5       5/0/0     +6.0
+``clk``
+APB, ``clk`` to        +179.5       +227.1      379.8   36.8    7       3/3/1     none
+``pclk``
+=====================  ===========  ==========  ======  ======  ======  ========  ==========
+
+The unit's worst setup endpoint flat is +25.0 ps, ``scan_in[1]`` to ``u_tile0/s3_valid`` under the header's 297 ps budget in ``func``, and no endpoint fails; the worst hold is +6.0 ps. The levers by class, as the repairs applied them:
+
+- tile compare (-36.5 ps released): threshold voltage and sizing on the compare cone. Its worst path now has 10 SLVT cells of 16 stages; SLVT is 14.7% of the tile's cells, against 2.7% in the released grade and the 32% cap. Its wire stays at 2.2 ps, so placement was not its lever.
+- final merge (-4.0 ps): sizing and lower thresholds on its cone, 3 LVT and 1 SLVT cell of 8 stages; the top's own logic is 5.7% SLVT. The top's configuration read path (-6.9 ps released) belongs to no class and was not traced on its own here; no endpoint of the unit fails.
+- crossbar (+9.1 ps) and header inputs (+15.5 ps): the crossbar path has 2 LVT cells of 8 and the header input path is all RVT, so neither needed more than the repairs' sizing; the header registers stay in the strip's fence beside their pins, and the header inputs' hold at FF stays at +12.2 ps with the 8 ps uncertainty.
+- outputs: the result and ``hdr_ready`` registers are clocked within 16.8 ps of the mean arrival at SS (sign-off's port skew, at most 33.3 ps), so the 311.6 ps left inside the block is met with 121.5 ps to spare; the clock tree was not skewed on purpose.
+- the lock-up latches and the APB crossings were not levers: they lose only what the shorter period takes from them.
+
 Global-route gate
 -----------------
 

@@ -61,6 +61,40 @@ DRC                               0 violations (28,384 markers in rules that a s
 mutants                           30 of 30 and 20 of 20 control mutants caught
 ================================  ==========================================
 
+Grade g1500 top, run signoff-top-g1500-1
+----------------------------------------
+
+``signoff run signoff/rmu_g1500.toml -j 12 --record``, started at commit 00323f7's layout scripts (the top's settings of runs/grade-1500.rst, "Global-route gate") on the grade's top rebuilt by ``make GRADE=g1500 route``, with the tile of signoff-tile-g1500-1 as its macro and the grade's hand-off views as committed at 920ff50. 31 minutes. Verdict: **SIGNOFF PASS** (31 checks passed; frozen, antenna and record not applicable). runs/signoff.csv holds its figures under ``rmu_g1500``.
+
+::
+
+   PASS  slack        36 of 36 items passed, 240 s
+   PASS  ir           2 of 2 items passed, 1230 s
+   PASS  mutants      2 of 2 items passed, 1495 s
+           note: survivor 90 (control): rtl/top/rmu_config.sv:92: '!request_seen' stuck at 1 in 'request_sync && !request_seen', in the logic of u_config.accept
+   PASS  drc          3 of 3 items passed, 1561 s
+           note: the deck ran on 157 of the die's 784 windows; --seed draws others
+           note: 189312 markers lie in 12 rules that stock blocks break too, and are not judged
+   SIGNOFF PASS rmu_g1500: 31 passed; not applicable: frozen, antenna, record
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+period                            666.6 ps
+setup slack, func SS              +11.5 ps (TT +105.2 ps, FF +154.7 ps)
+hold slack, FF                    +6.0 ps in both modes (SS +23.1 ps func)
+clock latency, skew               398.2 ps mean at SS in func, 62.1 ps skew
+port skew, clock slew at TT       16.8 ps in func (limit 33.3), 41.1 ps in shift (limit 500), 49.2 ps
+cells, area                       14,111 synthesized, 3,351.9 um2 of the top's own cells placed
+die area                          74,071 um2 (goal at most 74,072)
+power (TT, peak workload)         75.3 mW for the unit (64.5 mW in the released grade)
+static drop VDD / VSS             0.963% / 0.996% (limit 1.9%), fed along the bump pads
+wiring                            442,851 um of signal wire, 339,878 vias, no router violation
+DRC                               0 violations on the 157 windows drawn (189,312 markers in 12 rules that stock blocks also break)
+mutants                           30 of 30 and 19 of 20 control mutants caught
+lookups                           1.0 a cycle, 1.5 a ns, latency 8 cycles
+================================  ==========================================
+
 Top, run signoff-top-2
 ----------------------
 
