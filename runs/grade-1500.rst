@@ -119,7 +119,7 @@ Detailed routing of a grade's level starts only when global routing is no worse 
 Each setting below was run once from the grade's top floorplan or tree, at four threads, in a build folder of its own, and read at the gate. The first three rows ran in a build that was not kept; the others are from commit ea3fbc7's scripts (the settings are named in flow/top).
 
 =====================================================  ==============  ==============
-Setting of the grade's top                              before repairs  after repairs
+Setting of the grade's top                             before repairs  after repairs
 =====================================================  ==============  ==============
 released settings                                      32              39
 hold repair only on missed endpoints, margin 2 ps      32              52
