@@ -151,3 +151,21 @@ A buffer of their own for the APB registers' scan enables took the corner's slew
 Routed with them, sign-off's electrical check found two pins over the 320 ps slew limit: ``rebuffer12716`` stood in the corner at x 41.0 um, y 104.8 um, 100 um from both its driver and its load, the scan input of ``u_apb.request_wdata[18]``. The ECO stage's port buffers, inserted at their pins on the south edge, stood there too. A buffer that a repair inserts inside a fence joins no group, so legalization moves it out of every fence, and at the top the nearest room outside the strip's fences is the spine's corner. The grade's ECO stage therefore moves each buffer or inverter that stands more than 20 um from the box of its driver and loads back to that box's middle, adds it to the group of the fence there, and legalizes it with every other cell held (``ECO_STRAY_LIMIT`` in flow/top/eco.tcl). The released grade's top has 79 such cells too, and passes sign-off with them, so its layout is left as released.
 
 The corner box was x 36.72 to 46 um, y 101.79 to 108 um; a wider box (x 30 to 46 um, y 96 to 108 um) at 40% left placement illegal (DPL-0033). Spreading cells, by density or by the placer's congestion aim, moved more of the corner's cells away from the nets that they join and made the crossing worse. No setup margin reached 34 tracks but left 8.8 ps of setup slack at global route against 24.1 ps with the released margins.
+
+Project's own checks, run metrics-g1500-1
+-----------------------------------------
+
+``make GRADE=g1500 metrics-utilization metrics-channels metrics-slvt check-scan check-reset`` on the grade's layouts of commit 00323f7's scripts (those of signoff-tile-g1500-1 and signoff-top-g1500-1), each with its planted fault caught:
+
+==========================  =========================================
+Check                       Result
+==========================  =========================================
+starting utilization        67.9% with taps (68%), 82.8% routed
+channels                    10.58, 10.58, 10.58 um (12 um at most)
+SLVT share                  tile 14.7%, top 5.7%, unit 13.5% (32%)
+scan shift                  every chain of both levels shifted its pattern at its traced length
+four-state reset            no control output unknown after reset, at either level
+==========================  =========================================
+
+The clock script, flat timing over both levels (``metrics-clock``, ``metrics-timing``) and the drop sum (``metrics-ir``) were not run on the grade: they read sign-off's own parasitics and IR results, and the grade's tile had been rebuilt (byte-identical, by checksum) after its sign-off run, so the scripts' date check refused the older SPEF. The flat class timing above stands in for flat timing in ``func``; sign-off's clocks check gives the grade's mean arrivals and skew, and the drop sum at 1.25 times the peak-workload power, from the two runs' IR figures, is 1.25 x (0.279% + 0.963%) = 1.55% on VDD and 1.25 x (0.242% + 0.996%) = 1.55% on VSS, against 3%.
+
