@@ -27,6 +27,10 @@ ci-2                 98b7d0a    CI            n/a       n/a     n/a         n/a 
 views-1              9b49787    views         n/a       n/a     n/a         n/a        n/a         6 of 6 Liberty views pass
 release-1.0.1        e1bc304    release       +40.5     0       +2.6        0          0 (deck)    both levels PASS
 ci-3                 6ac62fa    CI            n/a       n/a     n/a         n/a        n/a         1,030 s, pass
+signoff-tile-g1500-1 9d56db3    sign-off      +39.3     0       +7.7        0          0 (deck)    3,753.6, PASS g1500
+signoff-top-g1500-1  00323f7    sign-off      +11.5     0       +6.0        40 / 22    0 (deck)    3,351.9 own, PASS g1500
+metrics-g1500-1      00323f7    own checks    +25.0     0       +6.0        n/a        n/a         flat func, g1500
+release-1.1 try 1    920ff50    release       n/a       n/a     n/a         n/a        n/a         grade half failed
 ===================  =========  ============  ========  ======  ==========  =========  ==========  ====================
 
-Records: sizing.rst (first synthesis and ``ENTRIES``), place.rst (placement of both levels), route.rst (clock trees, routing and GDS), power.rst (the top's static drop and the grid redesign), signoff.rst (sign-off runs), closure.rst (each class of miss and the project's own checks on the closing layouts), ci.rst (CI's wall time), release-1.0.rst and release-1.0.1.rst (the releases), views.rst (the hand-off views of release 1.0.1). runs/signoff.csv holds the figures that signoff-tile-2 and signoff-top-2 recorded. The route-2 rows are the flow's own final reports, the sign-off rows sign-off's figures.
+Records: sizing.rst (first synthesis and ``ENTRIES``), place.rst (placement of both levels), route.rst (clock trees, routing and GDS), power.rst (the top's static drop and the grid redesign), signoff.rst (sign-off runs), closure.rst (each class of miss and the project's own checks on the closing layouts), ci.rst (CI's wall time), release-1.0.rst and release-1.0.1.rst (the releases), release-1.1.rst (the first attempt at release 1.1), grade-1500.rst (the 1,500 MHz grade: its gap, closure by class, global-route gate and own checks), views.rst (the hand-off views of release 1.0.1). runs/signoff.csv holds the figures that signoff-tile-2, signoff-top-2, signoff-tile-g1500-1 and signoff-top-g1500-1 recorded. The overflow of signoff-top-g1500-1 is global routing's tracks over capacity before and after its repairs. The route-2 rows are the flow's own final reports, the sign-off rows sign-off's figures.
