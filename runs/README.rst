@@ -1,36 +1,36 @@
 Runs
 ====
 
-===================  =========  ============  ========  ======  ==========  =========  ==========  ====================
-Run                  Commit     Stage         WNS ps    TNS ps  Hold ps     Overflow   DRC         Area um2
-===================  =========  ============  ========  ======  ==========  =========  ==========  ====================
-sizing               83f2bf9    synthesis     +19       0       n/a         n/a        n/a         3,073.9 (tile)
-place-1 tile         e2ac4cd    placement     +49.7     0       -8.1 ideal  7          not run     3,636.9
-place-1 top          e2ac4cd    placement     +17.5     0       -0.8 ideal  38         not run     42,260
-route-1 tile         8d98a26    routed        +24.8     0       +9.1        0          0 (router)  3,790
-route-1 top          fe961a5    routed        +45.5     0       +11.8       0          0 (router)  42,571
-signoff-tile-1       8d98a26    sign-off      +37.6     0       +8.0        0          0 (deck)    3,764.1, PASS
-signoff-tile-ir      fe961a5    power, IR     n/a       n/a     n/a         n/a        n/a         IR 0.24%
-signoff-top-1        fe961a5    sign-off      +48.5     0       +5.4        0          0 (deck)    3,453.1 own, FAIL
-signoff-top-fix      678a592    structure,    n/a       n/a     n/a         n/a        n/a         pass
-                                crossings
-metrics-1            fe961a5    own checks    +26.0     0       +7.3        n/a        n/a         flat, both levels
-route-2 tile         58f3b0d    routed        +24.8     0       +9.1        0          0 (router)  3,790 (same as route-1)
-route-2 top          58f3b0d    routed        +33.8     0       +7.8        0          0 (router)  42,587, new grid
-signoff-top-ir       8fe5e4d    power, IR     n/a       n/a     n/a         n/a        n/a         IR 1.09%, pass
-ci-1                 36de4c8    CI            n/a       n/a     n/a         n/a        n/a         1,304 s, pass
-signoff-tile-2       1bc2da5    sign-off      +37.6     0       +8.0        0          0 (deck)    3,764.1, PASS
-signoff-top-2        b724144    sign-off      +40.5     0       +2.6        0          0 (deck)    3,468.5 own, PASS
-metrics-2            b724144    own checks    +37.6     0       +8.0        n/a        n/a         flat, both levels
-release-1.0          f81069c    release       +40.5     0       +2.6        0          0 (deck)    both levels PASS
-ci-2                 98b7d0a    CI            n/a       n/a     n/a         n/a        n/a         983 s, pass
-views-1              9b49787    views         n/a       n/a     n/a         n/a        n/a         6 of 6 Liberty views pass
-release-1.0.1        e1bc304    release       +40.5     0       +2.6        0          0 (deck)    both levels PASS
-ci-3                 6ac62fa    CI            n/a       n/a     n/a         n/a        n/a         1,030 s, pass
-signoff-tile-g1500-1 9d56db3    sign-off      +39.3     0       +7.7        0          0 (deck)    3,753.6, PASS g1500
-signoff-top-g1500-1  00323f7    sign-off      +11.5     0       +6.0        40 / 22    0 (deck)    3,351.9 own, PASS g1500
-metrics-g1500-1      00323f7    own checks    +25.0     0       +6.0        n/a        n/a         flat func, g1500
-release-1.1 try 1    920ff50    release       n/a       n/a     n/a         n/a        n/a         grade half failed
-===================  =========  ============  ========  ======  ==========  =========  ==========  ====================
+=====================  =========  ============  ========  ======  ==========  =========  ==========  ====================
+Run                    Commit     Stage         WNS ps    TNS ps  Hold ps     Overflow   DRC         Area um2
+=====================  =========  ============  ========  ======  ==========  =========  ==========  ====================
+sizing                 83f2bf9    synthesis     +19       0       n/a         n/a        n/a         3,073.9 (tile)
+place-1 tile           e2ac4cd    placement     +49.7     0       -8.1 ideal  7          not run     3,636.9
+place-1 top            e2ac4cd    placement     +17.5     0       -0.8 ideal  38         not run     42,260
+route-1 tile           8d98a26    routed        +24.8     0       +9.1        0          0 (router)  3,790
+route-1 top            fe961a5    routed        +45.5     0       +11.8       0          0 (router)  42,571
+signoff-tile-1         8d98a26    sign-off      +37.6     0       +8.0        0          0 (deck)    3,764.1, PASS
+signoff-tile-ir        fe961a5    power, IR     n/a       n/a     n/a         n/a        n/a         IR 0.24%
+signoff-top-1          fe961a5    sign-off      +48.5     0       +5.4        0          0 (deck)    3,453.1 own, FAIL
+signoff-top-fix        678a592    structure,    n/a       n/a     n/a         n/a        n/a         pass
+                                    crossings
+metrics-1              fe961a5    own checks    +26.0     0       +7.3        n/a        n/a         flat, both levels
+route-2 tile           58f3b0d    routed        +24.8     0       +9.1        0          0 (router)  3,790 (same as route-1)
+route-2 top            58f3b0d    routed        +33.8     0       +7.8        0          0 (router)  42,587, new grid
+signoff-top-ir         8fe5e4d    power, IR     n/a       n/a     n/a         n/a        n/a         IR 1.09%, pass
+ci-1                   36de4c8    CI            n/a       n/a     n/a         n/a        n/a         1,304 s, pass
+signoff-tile-2         1bc2da5    sign-off      +37.6     0       +8.0        0          0 (deck)    3,764.1, PASS
+signoff-top-2          b724144    sign-off      +40.5     0       +2.6        0          0 (deck)    3,468.5 own, PASS
+metrics-2              b724144    own checks    +37.6     0       +8.0        n/a        n/a         flat, both levels
+release-1.0            f81069c    release       +40.5     0       +2.6        0          0 (deck)    both levels PASS
+ci-2                   98b7d0a    CI            n/a       n/a     n/a         n/a        n/a         983 s, pass
+views-1                9b49787    views         n/a       n/a     n/a         n/a        n/a         6 of 6 Liberty views pass
+release-1.0.1          e1bc304    release       +40.5     0       +2.6        0          0 (deck)    both levels PASS
+ci-3                   6ac62fa    CI            n/a       n/a     n/a         n/a        n/a         1,030 s, pass
+signoff-tile-g1500-1   9d56db3    sign-off      +39.3     0       +7.7        0          0 (deck)    3,753.6, PASS g1500
+signoff-top-g1500-1    00323f7    sign-off      +11.5     0       +6.0        40 / 22    0 (deck)    3,351.9 own, PASS g1500
+metrics-g1500-1        00323f7    own checks    +25.0     0       +6.0        n/a        n/a         flat func, g1500
+release-1.1 try 1      920ff50    release       n/a       n/a     n/a         n/a        n/a         grade half failed
+=====================  =========  ============  ========  ======  ==========  =========  ==========  ====================
 
 Records: sizing.rst (first synthesis and ``ENTRIES``), place.rst (placement of both levels), route.rst (clock trees, routing and GDS), power.rst (the top's static drop and the grid redesign), signoff.rst (sign-off runs), closure.rst (each class of miss and the project's own checks on the closing layouts), ci.rst (CI's wall time), release-1.0.rst and release-1.0.1.rst (the releases), release-1.1.rst (the first attempt at release 1.1), grade-1500.rst (the 1,500 MHz grade: its gap, closure by class, global-route gate and own checks), views.rst (the hand-off views of release 1.0.1). runs/signoff.csv holds the figures that signoff-tile-2, signoff-top-2, signoff-tile-g1500-1 and signoff-top-g1500-1 recorded. The overflow of signoff-top-g1500-1 is global routing's tracks over capacity before and after its repairs. The route-2 rows are the flow's own final reports, the sign-off rows sign-off's figures.
