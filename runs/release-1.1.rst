@@ -41,6 +41,38 @@ What the attempt did show
 - The grade's layouts built in the clone are byte-identical to those that runs signoff-tile-g1500-1 and signoff-top-g1500-1 signed off (final DEF, GDS and netlist of both levels: tile 94cbb7b5..., 36d6cbdc..., e926dc1a...; top 3e2d1383..., cbc4eb88..., 510df506...), and the grade's hand-off views of the second call equal the committed ones in views/g1500.
 - The view check passed for every Liberty view of the released grade at every corner, with its eight planted faults caught; for the grade, the checks against the views' own port timing passed at every corner in the second call, and the checks between grid points were not reached.
 
+Second call: the grade under ``--release``
+------------------------------------------
+
+After the failure, ``make -j14 GRADE=g1500 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=12`` was run alone in the same clone, from 20:50. It rebuilt the deleted grids, and the grade's view check passed for every Liberty view of both levels at every corner, at the constraints' point and between grid points, with its eight planted faults caught. Then:
+
+::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  slack        30 of 30 items passed, 131 s
+   PASS  drc          3 of 3 items passed, 739 s
+   PASS  mutants      2 of 2 items passed, 987 s
+   PASS  ir           2 of 2 items passed, 1285 s
+   PASS  faults       6 of 6 items passed, 58 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rmu_tile_g1500: 30 passed; not applicable: frozen, macros, antenna, levels
+
+::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      7 of 7 items passed, 9 s
+   PASS  slack        36 of 36 items passed, 277 s
+   PASS  ir           2 of 2 items passed, 1349 s
+   PASS  drc          3 of 3 items passed, 1806 s
+   PASS  mutants      2 of 2 items passed, 1956 s
+   PASS  faults       8 of 8 items passed, 90 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS rmu_g1500: 32 passed; not applicable: frozen, antenna
+
+The grade's own checks then ran (``make GRADE=g1500 metrics check-scan check-reset``). When this record was written at 21:56, the scan shift and reset simulations, utilization, channels, SLVT share, the drop sum (VDD 1.25 x (0.279% + 0.963%) = 1.553%, against 3%) and the clock script (tile insertion 204.5 ps, 401.9 ps from the ``clk`` pin to any flip-flop, skew 28.5 ps in the tile and 37.9 ps across the unit) had passed, each with its planted fault caught, and flat timing was still running; its result is not recorded here.
+These verdicts come from two calls of make on one build folder, not from the one clean call that a release needs, so they do not make release 1.1.
+
 Views
 -----
 
@@ -107,4 +139,4 @@ rmu/rmu_shift.sdc                      536,543  ceaae08d09f9cb07
 Not run
 -------
 
-The grade's checks between grid points, the whole sign-off of ``rmu_tile_g1500`` and ``rmu_g1500`` under ``--release``, and the grade's ``make metrics check-scan check-reset`` in the release build. The grade's levels were signed off under ``--record`` in runs signoff-tile-g1500-1 and signoff-top-g1500-1 on the same layouts (runs/signoff.rst).
+In one clean call: the grade's checks between grid points, the whole sign-off of ``rmu_tile_g1500`` and ``rmu_g1500`` under ``--release``, and the grade's ``make metrics check-scan check-reset``; the second call above ran them, but not as part of the release run. The flat timing of the second call was not read. The grade's levels were signed off under ``--record`` in runs signoff-tile-g1500-1 and signoff-top-g1500-1 on the same layouts (runs/signoff.rst).
