@@ -30,4 +30,4 @@ Run ci-3, at commit 6ac62fa with the views of release 1.0.1 (which CI does not b
 With the 1,500 MHz grade
 ------------------------
 
-From commit 60c580f, ``make check`` also lays out grade g1500 through detailed routing (``route-g1500``, in build/g1500) and runs its routed check, its early sign-off of both placed levels and its floorplan check. The grade shares the released grade's synthesis and function checks. CI's own run of commit 6711356, the first to land with the grade's top routed past its global-route gate, passed in 1,895 s. Its steps were not timed one by one, so how the 865 s more than run ci-3 (1,030 s, without the grade) divide among the grade's steps was not measured; the limit of three hours leaves a wide margin. The layouts of the grade's top changed after that commit (runs/grade-1500.rst, "Global-route gate"), and CI's time with them is not yet measured.
+From commit 60c580f, ``make check`` also lays out grade g1500 through detailed routing (``route-g1500``, in build/g1500) and runs its routed check, its early sign-off of both placed levels and its floorplan check. The grade shares the released grade's synthesis and function checks. CI's own run of commit 6711356, the first to land with the grade's top routed past its global-route gate, passed in 1,895 s. Its steps were not timed one by one, so how the 865 s more than run ci-3 (1,030 s, without the grade) divide among the grade's steps was not measured; the limit of three hours leaves a wide margin. The layouts of the grade's top changed after that commit (runs/grade-1500.rst, "Global-route gate"). CI's own run of commit 5e0e8be, with the grade's final settings of both levels (the top's from commit 00323f7) and the views of both grades, passed in 1,768 s, 127 s less than that of commit 6711356; its steps were not timed one by one either.
