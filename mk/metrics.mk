@@ -14,7 +14,7 @@ TOP_PARASITICS ?= signoff
 tile_spef = $(if $(filter signoff,$(TILE_PARASITICS)),$(BUILD)/signoff/$(TILE_NAME)/parasitics/$(1).spef,$(METRICS)/parasitics/tile.spef)
 top_spef = $(if $(filter signoff,$(TOP_PARASITICS)),$(BUILD)/signoff/$(TOP_NAME)/parasitics/$(1).spef,$(METRICS)/parasitics/top.spef)
 ifneq ($(filter layout,$(TILE_PARASITICS) $(TOP_PARASITICS)),)
-metrics-clock metrics-timing-setup metrics-timing-hold metrics-timing-shift: metrics-parasitics
+metrics-clock metrics-timing-setup metrics-timing-hold metrics-timing-shift metrics-timing-shift-setup: metrics-parasitics
 endif
 
 # a planted fault that the check must catch: $(1) name, $(2) command
@@ -65,16 +65,18 @@ metrics-slvt:
 	python3 scripts/metrics/slvt_share.py $(TILE_FINAL).v $(TOP_FINAL).v
 	$(call expect_fail,slvt,METRICS_SLVT_MAX=0.02 python3 scripts/metrics/slvt_share.py $(TILE_FINAL).v $(TOP_FINAL).v)
 
-# flat timing of both levels, a session a check
-# hold in shift covers the scan paths between the tiles and the top
+# flat timing of both levels, a session a check: setup at SS and hold at FF,
+# each in both modes; hold in shift covers the scan paths between the tiles and
+# the top, and setup in shift the functional paths that the shift constraints
+# keep at the core clock
 flat_timing = METRICS_CORNER=$(1) METRICS_CHECK=$(2) METRICS_MODE=$(3) METRICS_TILE_NETLIST=$(TILE_FINAL).v \
   METRICS_TOP_NETLIST=$(TOP_FINAL).v METRICS_TILE_SPEF=$(call tile_spef,$(1)) METRICS_TOP_SPEF=$(call top_spef,$(1)) \
   METRICS_SDC=constraints/rmu.sdc METRICS_OUTPUT=$(METRICS)/flat_$(2)_$(3).txt $(4) \
   $(STA) -no_splash -exit scripts/metrics/flat_timing.tcl > $(METRICS)/flat_$(2)_$(3).log 2>&1 \
   || { grep -v '^Warning' $(METRICS)/flat_$(2)_$(3).log | tail -5; exit 1; }
 
-# the sessions can run side by side under make -j 3
-.PHONY: metrics-timing-setup metrics-timing-hold metrics-timing-shift
+# the sessions can run side by side under make -j 4
+.PHONY: metrics-timing-setup metrics-timing-hold metrics-timing-shift metrics-timing-shift-setup
 metrics-timing-setup:
 	@mkdir -p $(METRICS)
 	$(call flat_timing,SS,setup,func,METRICS_ARRIVALS=$(METRICS)/flat_arrivals.tsv)
@@ -87,12 +89,21 @@ metrics-timing-shift:
 	@mkdir -p $(METRICS)
 	$(call flat_timing,FF,hold,shift)
 
-FLAT_REPORTS := $(METRICS)/flat_setup_func.txt $(METRICS)/flat_hold_func.txt $(METRICS)/flat_hold_shift.txt
-metrics-timing: metrics-timing-setup metrics-timing-hold metrics-timing-shift
+metrics-timing-shift-setup:
+	@mkdir -p $(METRICS)
+	$(call flat_timing,SS,setup,shift)
+
+# planted faults: a failing hold report, and a missing one
+FLAT_REPORTS := $(METRICS)/flat_setup_func.txt $(METRICS)/flat_hold_func.txt $(METRICS)/flat_setup_shift.txt \
+  $(METRICS)/flat_hold_shift.txt
+metrics-timing: metrics-timing-setup metrics-timing-hold metrics-timing-shift metrics-timing-shift-setup
 	python3 scripts/metrics/flat_timing.py $(FLAT_REPORTS) --arrivals $(METRICS)/flat_arrivals.tsv
 	sed 's/^worst_slack_ps .*/worst_slack_ps -3.50/; s/^failing_endpoints .*/failing_endpoints 2/' \
 	  $(METRICS)/flat_hold_func.txt > $(METRICS)/flat_hold_fault.txt
-	$(call expect_fail,timing,python3 scripts/metrics/flat_timing.py $(METRICS)/flat_setup_func.txt $(METRICS)/flat_hold_fault.txt)
+	$(call expect_fail,timing,python3 scripts/metrics/flat_timing.py $(METRICS)/flat_setup_func.txt \
+	  $(METRICS)/flat_hold_fault.txt $(METRICS)/flat_setup_shift.txt $(METRICS)/flat_hold_shift.txt)
+	$(call expect_fail,timing_missing,python3 scripts/metrics/flat_timing.py $(METRICS)/flat_setup_func.txt \
+	  $(METRICS)/flat_hold_func.txt $(METRICS)/flat_hold_shift.txt)
 
 # redone on every call, because a prerequisite on the final DEF would start the layout flow
 metrics-parasitics:

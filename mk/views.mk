@@ -130,5 +130,7 @@ check-views: $(foreach role,$(VIEW_ROLES),check-views-tile-$(role) check-views-t
 check-views-faults: check-views-tile-slow check-views-top-slow
 	$(VIEW_FAULTS)
 
-# the grids stay for the next run, also those that only the checks read
-.PRECIOUS: $(VIEW_GRID)/%.grid
+# the grids stay for the next run, also those that only the checks read; make
+# keeps an intermediate file only when it is named here, since a pattern keeps
+# only files whose rule has this very pattern as its target
+.PRECIOUS: $(VIEW_GRID)/%.grid $(foreach role,$(VIEW_ROLES),$(call between_grids,rmu_tile,$(role)) $(call between_grids,rmu,$(role)))

@@ -44,13 +44,16 @@ least = float(os.environ.get("METRICS_SLACK_MIN", 0.0))
 checks = set()
 for path in args.reports:
     name, figures = read_report(path)
-    checks.add((figures["check"], figures["corner"]))
+    checks.add((figures["check"], figures["corner"], figures["mode"]))
     print(f"{name}: {figures['cells']} instances, worst slack {figures['worst_slack_ps']:.1f} ps, "
           f"TNS {figures['total_negative_slack_ps']:.1f} ps, {figures['failing_endpoints']} failing endpoints")
     check(figures["unannotated"] == 0, f"{name}: every driver has parasitics ({figures['unannotated']} without)")
     check(figures["worst_slack_ps"] >= least and figures["failing_endpoints"] == 0,
           f"{name}: worst slack {figures['worst_slack_ps']:.1f} ps ({least:.1f} ps at least)")
-check({("setup", "SS"), ("hold", "FF")} <= checks, "setup at SS and hold at FF both reported")
+wanted = [(check, corner, mode) for mode in ("func", "shift") for check, corner in (("setup", "SS"), ("hold", "FF"))]
+missing = [f"{check} at {corner} ({mode})" for check, corner, mode in wanted if (check, corner, mode) not in checks]
+check(not missing, "setup at SS and hold at FF reported in both modes"
+      + (f" ({', '.join(missing)} missing)" if missing else ""))
 
 # the unit's clock arrivals in the flat design, beside those that the clock tree check stacks up
 if args.arrivals:
