@@ -169,3 +169,5 @@ four-state reset            no control output unknown after reset, at either lev
 
 The clock script, flat timing over both levels (``metrics-clock``, ``metrics-timing``) and the drop sum (``metrics-ir``) were not run on the grade: they read sign-off's own parasitics and IR results, and the grade's tile had been rebuilt (byte-identical, by checksum) after its sign-off run, so the scripts' date check refused the older SPEF. The flat class timing above stands in for flat timing in ``func``; sign-off's clocks check gives the grade's mean arrivals and skew, and the drop sum at 1.25 times the peak-workload power, from the two runs' IR figures, is 1.25 x (0.279% + 0.963%) = 1.55% on VDD and 1.25 x (0.242% + 0.996%) = 1.55% on VSS, against 3%.
 
+These ran on the grade in release 1.1's one call (runs/release-1.1.rst), on the same layouts: tile insertion 204.5 ps, 401.9 ps from the ``clk`` pin to any flip-flop, skew 28.5 ps in the tile and 37.9 ps across the unit; flat setup at SS in ``func`` +25.0 ps and flat hold at FF +6.0 ps in ``func`` and in ``shift``; the drop sum 1.553% on VDD and 1.547% on VSS. Flat setup at SS in ``shift`` was added to the script after the release (commit 47764b3, run flat-shift-1 on the release build's layouts and sign-off parasitics): +527.6 ps at the grade and +427.6 ps at the released grade, equal to sign-off's top-level figures in that mode.
+

@@ -219,11 +219,19 @@ Both bump maps (build/top/bumps.csv and build/g1500/top/bumps.csv) are 626 bytes
 Not run
 -------
 
-- Flat setup in ``shift`` mode (see the own checks above); sign-off's slack check times both modes at each level.
+- Flat setup in ``shift`` mode (see the own checks above); sign-off's slack check times both modes at each level. It was added after the release (below).
 - The drc check ran on 157 of each top's 784 windows, as sign-off draws them; the tiles' checks ran on their whole area.
 - The Liberty views carry no pulse-width, minimum-period or power data, and are compared with OpenSTA, not with circuit simulation (runs/views.rst).
 - CI's own check command (``make -j3 check``) was not part of this call; the call ran the sign-off of both grades.
 - The make rule that keeps the grids between grid points across calls did not keep them (its pattern matched no rule's target pattern, so make still removed them as intermediate files at the end of each grade). Within one call, as here, each grade's check read its grids before they were removed.
+
+After the release
+-----------------
+
+Commit 47764b3 changes no layout, view or constraint. In the release's clone, after that commit's scripts were copied in (run flat-shift-1):
+
+- Flat timing gained setup at SS in ``shift`` and now requires setup at SS and hold at FF in both modes, with a second planted fault (a missing report), which it caught. ``make metrics-timing`` passed in both grades: setup at SS in ``shift`` +427.6 ps in the released grade and +527.6 ps in the grade, the other three figures as above.
+- The grids between grid points are now kept by name. ``make GRADE=g1500 check-views-tile-fast`` rebuilt the three grids of that view, passed (3,792 figures, largest difference 1.27 ps, as in the release), and the grids were still there after make exited.
 
 History
 -------
