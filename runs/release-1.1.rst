@@ -233,6 +233,17 @@ Commit 47764b3 changes no layout, view or constraint. In the release's clone, af
 - Flat timing gained setup at SS in ``shift`` and now requires setup at SS and hold at FF in both modes, with a second planted fault (a missing report), which it caught. ``make metrics-timing`` passed in both grades: setup at SS in ``shift`` +427.6 ps in the released grade and +527.6 ps in the grade, the other three figures as above.
 - The grids between grid points are now kept by name. ``make GRADE=g1500 check-views-tile-fast`` rebuilt the three grids of that view, passed (3,792 figures, largest difference 1.27 ps, as in the release), and the grids were still there after make exited.
 
+Repeat at commit 9f4a6ec (run signoff-grades-1)
+-----------------------------------------------
+
+The release's command was run once more, from a fresh clone of commit 9f4a6ec beside the locked limits, with build/ a link to an empty folder, to try the make rules of commit 47764b3 in a whole call: ``/usr/bin/time -v make -j14 signoff-grades SIGNOFF_FLAGS=--release SIGNOFF_CORES=12``. It started at 02:58:33 and ended at 06:07:25 (3:08:56), at 7.05 GB of memory at most, exit 0. Other runs shared the machine for most of the call (a second build of both grades' layouts and views), so its wall time is not comparable with the release's.
+
+- ``rmu_tile``, ``rmu``, ``rmu_tile_g1500`` and ``rmu_g1500``: SIGNOFF PASS under ``--release``, 30, 32, 30 and 32 checks passed.
+- Every Liberty view of both grades passed the view check at every corner, and the eight planted view faults were caught.
+- The project's own checks passed in both grades, flat setup at SS in ``shift`` with them: +427.6 ps in the released grade and +527.6 ps in the grade, with flat setup at SS in ``func`` +37.6 and +25.0 ps and flat hold at FF +8.0 and +6.0 ps in both modes; every planted fault of ``make metrics`` was caught, the missing report among them.
+- The grids between grid points were still in build/views/grid and build/g1500/views/grid after the call (18 in each).
+- The final DEF, GDS and netlists of both levels of both grades have the MD5 sums given above for release 1.1.
+
 History
 -------
 
