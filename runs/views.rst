@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-What changed for release 1.0.1, and why, on the layouts of release 1.0 (the layouts have not changed since). Commands were run from the project's root with the build of those layouts.
+What changed for release 1.0.1, and why, on the layouts of release 1.0 (the layouts have not changed since), and the pulse widths and leakage added after release 1.1. Commands were run from the project's root with the build of those layouts.
 
 The cause, as measured
 ----------------------
@@ -48,10 +48,46 @@ The tolerance between points was not the first one. The first grid had 6 clock s
 
 Planted faults (``make check-views-faults``): a setup arc of the tile's slow view shifted by 5 ps, a port left out, a hold arc left out, an unparsed line, a missing view, cut-short port timing, the shifted tile arc read between grid points, and the hold of ``apb_penable`` in the top's slow view shifted by 5 ps. Each was caught. The top's configuration gains the last as a [[fault]] entry.
 
+Pulse widths and leakage (run views-2)
+--------------------------------------
+
+After release 1.1, the Liberty views of both levels of both grades gained two figures that a reader of a hardened block needs besides its port timing:
+
+* On each clock port, a ``min_pulse_width`` timing group over the clock slew, with the narrowest high pulse (rise table) and low pulse (fall table) that the level takes there: the largest, over every clock pin inside, of the pin's own minimum width from the kit plus what the tree takes from that pulse on its way to the pin, from OpenSTA's pulse width checks with the constraints' derates (scripts/views/port_procs.tcl). The kit's flip-flops and clock gates give a high and a low width, the lock-up latches only a low one. At the top, the tiles' clock pins count through the tiles' views.
+* On the cell, ``cell_leakage_power``: OpenSTA's leakage of the level at the view's corner, from the kit's state-dependent leakage at the timer's default switching probabilities, with the tiles' leakage taken from their views at the top.
+
+OpenSTA 3.1's report of pulse width checks leaves out every check of a clock that a path exception names with ``-from``. At the grade's top, with the constraints' exceptions between ``clk`` and ``pclk``, it listed none of the 6,262 checks that it lists once those exceptions are removed (``-from clk`` took away those of ``clk``, ``-from pclk`` the rest); sign-off's own help describes the same behaviour of that report. Each session therefore writes the pulse widths last, after removing the exceptions between clocks, which do not bear on pulse widths, and the writer stops unless every clock pin of a register or latch has a check. The first version of that guard asked for a high and a low check at every pin and stopped at the lock-up latches. The pulse widths are read at ideal data slews, as at the constraints' own point: in a first version they came after the 320 ps input slew point, and the top's low pulse of ``pclk`` read 0.19 ps more than the check's own timing.
+
+The check compares the pulse widths at the constraints' own clock slew and between grid points (clock slews 50 and 110 ps) with the tolerance of the constraints, and the leakage within 1%. ``make views`` and ``make GRADE=g1500 views`` (run views-2: a fresh clone of commit 9f4a6ec with this change's scripts copied in and an empty build folder; the layouts of both grades were rebuilt first, with release 1.1's MD5 sums, and ``make views`` ran with other runs on the machine) passed every view at every corner:
+
+==================  =====================  ==================  ==================  =============  ============  ============
+View                Clock port, narrowest  ``pclk``, high /    Leakage             Figures at     Figures       Largest
+                    high / low pulse at    low                                     the            between       difference
+                    0 ps slew (``clk``)                                            constraints'   points        between
+                                                                                   point                        points
+==================  =====================  ==================  ==================  =============  ============  ============
+rmu_tile slow       57.3 / 74.1 ps                             94.5 uW             701, PASS      3,796, PASS   +1.92 ps
+rmu_tile typical    41.7 / 47.4 ps                             10.0 uW             701, PASS      3,796, PASS   +1.99 ps
+rmu_tile fast       30.9 / 31.7 ps                             6.18 uW             701, PASS      3,796, PASS   +3.15 ps
+rmu slow            57.1 / 85.5 ps         48.8 / 80.9 ps      827 uW              4,797, PASS    20,520, PASS  +2.69 ps
+rmu typical         42.0 / 57.1 ps         36.5 / 54.1 ps      87.4 uW             4,797, PASS    20,520, PASS  +2.76 ps
+rmu fast            38.7 / 48.6 ps         27.0 / 38.6 ps      54.1 uW             4,797, PASS    20,520, PASS  +2.78 ps
+g1500 tile slow     59.1 / 72.8 ps                             246 uW              701, PASS      3,796, PASS   +3.09 ps
+g1500 tile typ.     42.6 / 46.8 ps                             34.7 uW             701, PASS      3,796, PASS   +2.35 ps
+g1500 tile fast     30.8 / 31.9 ps                             21.9 uW             701, PASS      3,796, PASS   +1.27 ps
+g1500 top slow      54.0 / 83.5 ps         47.9 / 80.7 ps      2,108 uW            4,797, PASS    20,520, PASS  +2.41 ps
+g1500 top typ.      39.8 / 57.5 ps         36.9 / 53.5 ps      296 uW              4,797, PASS    20,520, PASS  +2.41 ps
+g1500 top fast      39.2 / 50.1 ps         27.7 / 37.5 ps      186 uW              4,797, PASS    20,520, PASS  +2.44 ps
+==================  =====================  ==================  ==================  =============  ============  ============
+
+The largest differences between points are on output transitions, as before; at the constraints' point the pulse widths agreed to the tables' rounding, and between points within the constraints' tolerance. At 1,350 MHz each half period is 370 ps, at 1,500 MHz 333 ps, so the narrowest pulses leave the clock's own duty cycle a wide margin. The leakage at SS (0.63 V, 100 C) is about nine times that at TT; the grade's tile, with 14.7% SLVT cells against 2.7%, leaks 2.6 times as much at SS and 3.5 times at TT as the released grade's.
+
+The timing tables of the rebuilt views are byte-identical to those of release 1.1: each view only gained its pulse width groups, their template and the leakage line (15 lines in a tile view, 25 in a top view), and the LEF and SDC views did not change. Three planted faults were added and caught: the tile's high pulse shifted by 5 ps (also read between grid points), its leakage 5% higher, and port timing without its pulse width line.
+
 Not run, or not in the views
 ----------------------------
 
 * The views were compared with OpenSTA, not with circuit simulation.
-* They carry no pulse-width or minimum-period check, no power and no ``shift`` mode; the SDC views carry both modes.
+* They carry no minimum-period check, no internal or switching power and no ``shift`` mode; the SDC views carry both modes. Their pulse widths are OpenSTA's checks with the kit's widths, not a simulation of the clock tree's duty-cycle distortion.
 * The transition of an output between grid loads may lie up to 5% from the timer's own reading.
 * ``make views`` takes about 19 minutes at ``-j14`` on this machine, on top of the two parasitics runs; it runs one OpenSTA session for each clock slew and each load of each view, and serially it would take hours.

@@ -2,7 +2,9 @@
 
 PORTS.tsv is the level's port timing at the corner of VIEW.lib, written by
 scripts/views/port_timing.tcl. The views of the blocks inside give their clock
-trees.
+trees. Compared: setup and hold constraints, clock to output late and early,
+the clock trees, the clock ports' narrowest high and low pulses, and the
+level's leakage (within 1%).
 """
 import bisect
 import os
@@ -159,7 +161,10 @@ def read_view(path):
             "capacitance": float(group.attributes.get("capacitance", "0")),
             "arcs": arcs,
         }
-    return library.name, cells[0].name, pins
+    leakage = cells[0].attributes.get("cell_leakage_power")
+    if leakage is not None:
+        leakage = numbers(leakage, f"{path}: cell_leakage_power")[0]
+    return library.name, cells[0].name, pins, leakage
 
 
 def read_timing(path):
@@ -167,6 +172,7 @@ def read_timing(path):
     clocks = {}
     blocks = []
     ports = {}
+    pulses = {}
     ended = False
     for number, line in enumerate(open(readable(path)), 1):
         fields = line.rstrip("\n").split("\t")
@@ -187,6 +193,13 @@ def read_timing(path):
                     "clock": fields[1], "pin": fields[2], "cell": fields[3], "early": float(fields[4]),
                     "late": float(fields[5]), "early_slew": float(fields[6]), "late_slew": float(fields[7]),
                 })
+            elif fields[0] == "pulse" and len(fields) == 6:
+                if fields[1] in pulses:
+                    raise ValueError
+                pulses[fields[1]] = {"port": fields[2], "slew": float(fields[3]),
+                                     "high": float(fields[4]), "low": float(fields[5])}
+            elif fields[0] == "leakage" and len(fields) == 2 and "leakage" not in header:
+                header["leakage"] = float(fields[1])
             elif fields[0] == "port" and len(fields) == 11:
                 entry = ports.setdefault(fields[1], {"direction": fields[2], "clocks": []})
                 if fields[3] != "-":
@@ -201,11 +214,18 @@ def read_timing(path):
             stop(f"{path}:{number}: unparsed line: {line.strip()[:80]}")
     if not ended:
         stop(f"{path}: cut short, no end line")
-    for key in ("design", "corner", "unannotated"):
+    for key in ("design", "corner", "unannotated", "leakage"):
         if key not in header:
             stop(f"{path}: no {key} line")
     if not clocks or not ports:
         stop(f"{path}: no clocks or no ports")
+    for name, clock in clocks.items():
+        pulse = pulses.pop(name, None)
+        if pulse is None or pulse["port"] != clock["port"] or pulse["slew"] != clock["slew"]:
+            stop(f"{path}: no pulse width line of clock {name} at its port and slew")
+        clock["pulse"] = pulse
+    if pulses:
+        stop(f"{path}: pulse widths of {', '.join(sorted(pulses))}, which have no clock line")
     return header, clocks, blocks, ports
 
 
@@ -213,11 +233,11 @@ if __name__ == "__main__":
     if len(sys.argv) < 3:
         stop("usage: check_views.py VIEW.lib PORTS.tsv [BLOCK_VIEW.lib ...]")
     view_path, timing_path = sys.argv[1:3]
-    library_name, _, pins = read_view(view_path)
+    library_name, _, pins, leakage = read_view(view_path)
     header, clocks, blocks, ports = read_timing(timing_path)
     block_views = {}
     for path in sys.argv[3:]:
-        _, cell, block_pins = read_view(path)
+        _, cell, block_pins, _ = read_view(path)
         block_views[cell] = block_pins
     if int(header["unannotated"]) != 0:
         stop(f"{timing_path}: {header['unannotated']} drivers without parasitics")
@@ -288,6 +308,29 @@ if __name__ == "__main__":
                 failures.append(f"{port}: no single {kind} with a rise table")
                 continue
             compare(port, kind, found[0]["tables"]["cell_rise"].at(point), figure)
+
+        # the narrowest pulses at the port: high in the rise table, low in the fall table
+        found = [arc for arc in pins[port]["arcs"] if arc["type"] == "min_pulse_width" and arc["related"] == port]
+        if len(found) != 1:
+            failures.append(f"{port}: {len(found)} min_pulse_width arcs in the view, one expected")
+        else:
+            for level, transition in (("high", "rise"), ("low", "fall")):
+                tables = found[0]["tables"]
+                if f"{transition}_constraint" not in tables:
+                    failures.append(f"{port}: no min_pulse_width {transition}_constraint table")
+                    continue
+                compare(port, f"min_pulse_width {level}", tables[f"{transition}_constraint"].at(
+                    {"constrained_pin_transition": clock["slew"]}), clock["pulse"][level])
+
+    # the level's leakage at the corner, within the share that the times allow
+    if leakage is None:
+        failures.append("the view gives no cell_leakage_power")
+    else:
+        compared += 1
+        timing_leakage = header["leakage"] * 1e12
+        if abs(leakage - timing_leakage) > TOLERANCE_SHARE * timing_leakage:
+            failures.append(f"leakage: view {leakage:.1f} pW, timing {timing_leakage:.1f} pW, "
+                            f"off by more than {100 * TOLERANCE_SHARE:g}%")
 
     for port, entry in sorted(ports.items()):
         if port not in pins:

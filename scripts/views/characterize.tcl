@@ -2,7 +2,8 @@
 # and output loads, for scripts/views/write_liberty.py. Reads the design as
 # port_timing.tcl does; settings as there, with VIEWS_OUTPUT the grid's file.
 # VIEWS_PHASE is "input" (required times at the inputs over the clock slews
-# VIEWS_CLOCK_SLEWS and the input slews VIEWS_INPUT_SLEWS) or "output" (clock
+# VIEWS_CLOCK_SLEWS and the input slews VIEWS_INPUT_SLEWS, the clock ports'
+# pulse widths over the clock slews, and the leakage) or "output" (clock
 # trees and clock to output over the clock slews, at the one load VIEWS_LOAD).
 # The make rules give each session a share of the grid. OpenSTA keeps the
 # reduced parasitics of a net from its first search, so that a load set later
@@ -161,7 +162,9 @@ proc write_clock_falls {out} {
   }
 }
 
-# required times at the inputs, with the constraints' derates
+# required times at the inputs, with the constraints' derates, then the clock
+# ports' pulse widths at each clock slew and the level's leakage; these come
+# after the required times, so that those are searched as before they were added
 if {$phase eq "input"} {
   foreach clock_slew $clock_slews {
     set_input_transition $clock_slew $clock_port_objects
@@ -172,6 +175,15 @@ if {$phase eq "input"} {
       write_ports $out input report_required $clock_ports
     }
   }
+  # at ideal data slews, as at the constraints' own point: with 320 ps on the
+  # data inputs, the top's narrowest low pulse of pclk read 0.19 ps more
+  drop_clock_exceptions
+  set_input_transition 0 $data_inputs
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_port_objects
+    write_pulse_widths $out
+  }
+  write_leakage $out
 }
 
 # clock trees and arrivals at the outputs without derates, because the level

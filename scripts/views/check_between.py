@@ -3,8 +3,8 @@
 Reads a Liberty view's tables at points between those of its grid, where the
 GRID files (from scripts/views/characterize.tcl, with other clock slews, input
 slews and loads) give the level's own port timing, and compares: setup and hold
-constraints, clock to output late and early, output transitions, and the clock
-trees. The tolerance is that of the view check (1% or 0.5 ps), and 5% or 2 ps on
+constraints, clock to output late and early, output transitions, the clock
+trees and the clock ports' pulse widths. The tolerance is that of the view check (1% or 0.5 ps), and 5% or 2 ps on
 output transitions: the timer's own transition at a port bends with the load
 (at the tile's cfg_rdata[17], 2.7 ps under the straight line between 5 and
 10 fF, and 2.6 ps between 5 and 7.5 fF), which no finer grid of loads takes away.
@@ -34,10 +34,10 @@ def main():
     if len(arguments) < 2:
         stop("usage: check_between.py VIEW.lib GRID... [--block BLOCK_VIEW.lib ...]")
     view_path = arguments[0]
-    name, _, pins = read_view(view_path)
+    name, _, pins, _ = read_view(view_path)
     blocks = {}
     for path in block_paths:
-        _, cell, block_pins = read_view(path)
+        _, cell, block_pins, _ = read_view(path)
         blocks[cell] = block_pins
 
     failures = []
@@ -89,6 +89,13 @@ def main():
                         figure = min(figures) if side == 0 else max(figures)
                         compare(f"{clock['port']} {kind} {edge} at {slew:g} ps",
                                 tables[f"cell_{edge}"].at({"input_net_transition": slew}), figure)
+            for slew, widths in sorted(clock.get("pulse", {}).items()):
+                tables = arc(clock["port"], "min_pulse_width")
+                if tables is None:
+                    continue
+                for level, transition, width in (("high", "rise", widths[0]), ("low", "fall", widths[1])):
+                    compare(f"{clock['port']} min_pulse_width {level} at {slew:g} ps",
+                            tables[f"{transition}_constraint"].at({"constrained_pin_transition": slew}), width)
         for port, entry in sorted(grid["ports"].items()):
             for clock_name, points in sorted(entry["clocks"].items()):
                 clock = grid["clocks"].get(clock_name)

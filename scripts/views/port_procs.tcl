@@ -109,3 +109,90 @@ proc write_clocks {out} {
     }
   }
 }
+
+# OpenSTA 3.1 leaves out every pulse width check of a clock that a path
+# exception names with -from (the top's crossings between clk and pclk). Pulse
+# widths do not depend on path exceptions, so a session drops those between
+# clocks once its paths are written, before it writes the pulse widths.
+proc drop_clock_exceptions {} {
+  foreach from [all_clocks] {
+    foreach to [all_clocks] {
+      if {$from ne $to} {
+        unset_path_exceptions -from $from -to $to
+      }
+    }
+  }
+}
+
+# the narrowest high and low pulse at each clock port that the level's
+# registers, latches, clock gates and blocks take. OpenSTA's pulse width check of
+# each clock pin gives the width that the pin needs and the width that it gets
+# from the clock's waveform at the port; the port then needs the pin's width
+# plus what the tree takes from the pulse on its way to the pin. Every clock
+# pin of a register or latch must have a check (the kit's latches give only
+# the low pulse, its flip-flops both).
+proc write_pulse_widths {out} {
+  sta::redirect_string_begin
+  report_check_types -min_pulse_width -max_count 100000000 -digits 4
+  set text [sta::redirect_string_end]
+  set needs [dict create]
+  set checked [dict create]
+  set rows 0
+  foreach line [split $text "\n"] {
+    set line [string trimright $line]
+    if {$line eq "" || [regexp {^\s+Required\s+Actual$} $line] || [regexp {^Pin\s+Width\s+Width\s+Slack$} $line] \
+      || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+) \((high|low)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$} $line -> name level \
+      required actual slack]} {
+      fail "unparsed pulse width line: $line"
+    }
+    incr rows
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      fail "pulse width check of $name, which is no pin"
+    }
+    dict set checked $name $level 1
+    set clocks [clock_names $pin]
+    if {[llength $clocks] == 0} {
+      fail "pulse width check of $name, which has no clock"
+    }
+    foreach clock $clocks {
+      set object [get_clocks $clock]
+      set waveform [$object waveform]
+      set high [expr {[sta::time_sta_ui [lindex $waveform 1]] - [sta::time_sta_ui [lindex $waveform 0]]}]
+      set width [expr {$level eq "high" ? $high : [get_property $object period] - $high}]
+      set need [expr {$required + $width - $actual}]
+      if {![dict exists $needs $clock $level] || $need > [dict get $needs $clock $level]} {
+        dict set needs $clock $level $need
+      }
+    }
+  }
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $checked $name]} {
+      fail "no pulse width check at $name ($rows checks read)"
+    }
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach level {high low} {
+      if {![dict exists $needs $name $level]} {
+        fail "no $level pulse width check on clock $name ($rows checks read)"
+      }
+    }
+    set port [lindex [get_property $clock sources] 0]
+    puts $out [format "pulse\t%s\t%s\t%.4f\t%.4f\t%.4f" $name [get_full_name $port] [get_property $port slew_max] \
+      [dict get $needs $name high] [dict get $needs $name low]]
+  }
+}
+
+# leakage of the whole level at the corner, blocks included from their views, in watts
+proc write_leakage {out} {
+  set power [sta::design_power [sta::cmd_scene]]
+  if {[llength $power] < 4 || ![string is double -strict [lindex $power 2]] || [lindex $power 2] <= 0} {
+    fail "no leakage in the design's power: $power"
+  }
+  puts $out [format "leakage\t%.6e" [lindex $power 2]]
+}

@@ -20,9 +20,22 @@ read_spef $spef
 set ::env(RMU_VIEW) 1
 rename set_driving_cell set_driving_cell_of_constraints
 proc set_driving_cell {args} {}
+
+# the constraints' derates are kept for the pulse widths, which are written last
+set ::constraint_derates {}
+rename set_timing_derate set_timing_derate_of_constraints
+proc set_timing_derate {args} {
+  lappend ::constraint_derates $args
+  set_timing_derate_of_constraints {*}$args
+}
 read_constraints [setting VIEWS_SDC] func
 rename set_driving_cell ""
 rename set_driving_cell_of_constraints set_driving_cell
+rename set_timing_derate ""
+rename set_timing_derate_of_constraints set_timing_derate
+if {[llength $::constraint_derates] == 0} {
+  fail "no derates in the constraints"
+}
 
 # no clock uncertainty in the views, because the level above adds it once for the whole path
 set_clock_uncertainty 0 [all_clocks]
@@ -45,6 +58,15 @@ sta::worst_slack_cmd min
 write_clocks $out
 
 write_ports $out output report_arrival $clock_ports
+
+# the clock ports' pulse widths with the constraints' derates, as in the views'
+# input phase, and the leakage
+foreach derate $::constraint_derates {
+  set_timing_derate {*}$derate
+}
+drop_clock_exceptions
+write_pulse_widths $out
+write_leakage $out
 puts $out "end"
 close $out
 puts "port timing of $design at $corner written to $output"

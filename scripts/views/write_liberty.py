@@ -5,9 +5,10 @@ slews, input slews and output loads (the GRID files of one corner, from
 scripts/views/characterize.tcl: one of the input phase, one for each load):
 setup and hold constraints of each input against its clock, clock to output
 of each output, late and early (the early arc marked by an sdf_cond, so that a
-timer takes the smaller of the two for early paths), and the clock tree of each
+timer takes the smaller of the two for early paths), the clock tree of each
 clock port from the earliest and latest clock pin inside, blocks' own trees
-included from their views. The area comes from the abstract (LEF), the
+included from their views, the narrowest high and low pulse that each clock
+port takes, and the level's leakage at the corner. The area comes from the abstract (LEF), the
 operating point and thresholds from one of the kit's libraries of the corner
 (KIT_LIB), each output's load limit from the kit's library of its driver.
 """
@@ -100,6 +101,18 @@ def read_grid(path):
                 entry["cell"] = cell
             entry["points"].setdefault(point[0], {})["fall" if kind == "blockfall" else "rise"] = (
                 float(early), float(late), float(early_slew), float(late_slew))
+        elif kind == "pulse" and len(fields) == 6:
+            clock = grid["clocks"].get(fields[1])
+            if clock is None or clock["port"] != fields[2]:
+                stop(f"{where}: pulse width of clock {fields[1]} at {fields[2]} without its period line")
+            slew = float(fields[3])
+            if slew in clock.setdefault("pulse", {}):
+                stop(f"{where}: pulse width of {fields[1]} at clock slew {fields[3]} twice")
+            clock["pulse"][slew] = (float(fields[4]), float(fields[5]))
+        elif kind == "leakage" and len(fields) == 2:
+            if "leakage" in grid:
+                stop(f"{where}: leakage twice")
+            grid["leakage"] = float(fields[1])
         elif fields == ["end"]:
             ended = True
         else:
@@ -119,6 +132,13 @@ def read_grid(path):
     for name, clock in grid["clocks"].items():
         if "output_load" in axes and not clock["tree"]:
             stop(f"{path}: no clock tree of {name} in an output phase")
+        # an input phase gives the pulse widths at its clock slews and the leakage, an output phase neither
+        if "input_slew" in axes and sorted(clock.get("pulse", {})) != sorted(axes["clock_slew"]):
+            stop(f"{path}: pulse widths of {name} not once at each clock slew of the grid")
+        if "output_load" in axes and clock.get("pulse"):
+            stop(f"{path}: pulse widths of {name} in an output phase")
+    if ("input_slew" in axes) != ("leakage" in grid):
+        stop(f"{path}: leakage missing from an input phase, or given in an output phase")
     return grid
 
 
@@ -154,10 +174,19 @@ def read_grids(paths):
             continue
         merged["capacitance"].update(grid["capacitance"])
         merged["drivers"].update(grid["drivers"])
+        if "leakage" in grid:
+            if "leakage" not in merged:
+                merged["leakage"] = grid["leakage"]
+            elif abs(grid["leakage"] - merged["leakage"]) > 1e-6 * merged["leakage"]:
+                stop(f"{path}: leakage {grid['leakage']:.6e} W, not {merged['leakage']:.6e} W as in the other phases")
         for name, clock in grid["clocks"].items():
             target = merged["clocks"].setdefault(name, {"port": clock["port"], "period": clock["period"], "tree": {}})
             for slew, edges in clock["tree"].items():
                 target["tree"].setdefault(slew, {}).update(edges)
+            for slew, widths in clock.get("pulse", {}).items():
+                if slew in target.setdefault("pulse", {}):
+                    stop(f"{path}: pulse width of {name} at clock slew {slew:g} in two phases")
+                target["pulse"][slew] = widths
         for key, block in grid["blocks"].items():
             target = merged["blocks"].setdefault(key, {"points": {}})
             if "cell" in block:
@@ -176,6 +205,11 @@ def read_grids(paths):
         stop("the input phases' clock slews are not once each those of the output phases")
     merged["axes"]["clock_slew"] = sorted(output_clock_slews)
     merged["axes"]["output_load"].sort()
+    if "leakage" not in merged:
+        stop("no leakage in the input phases")
+    for name, clock in merged["clocks"].items():
+        if sorted(clock.get("pulse", {})) != merged["axes"]["clock_slew"]:
+            stop(f"pulse widths of {name} not at every clock slew of the grid")
     return merged
 
 
@@ -282,7 +316,7 @@ def main():
     header = kit_header(kit_path)
     blocks = {}
     for path in block_paths:
-        _, cell, pins = read_view(path)
+        _, cell, pins, _ = read_view(path)
         blocks[cell] = pins
     design, corner = grid["design"], grid["corner"]
     role = {"SS": "slow", "TT": "typical", "FF": "fast"}.get(corner)
@@ -296,6 +330,7 @@ def main():
     writer = Writer()
     body = writer.body
     clock_of_port = {clock["port"]: name for name, clock in grid["clocks"].items()}
+    pulse_places = []
 
     def capacitance(port, indent):
         low, high = grid["capacitance"].get(port, (0.0, 0.0))
@@ -346,6 +381,10 @@ def main():
                     row.append(pick([own] + inside))
                 writer.table(f"cell_{edge}", ["input_net_transition"], [clock_slews], [row], 8)
             body.append("      }")
+        # the narrowest pulse that the level takes at the port: high in the rise
+        # table, low in the fall table; written last, so that its template comes
+        # after the others
+        pulse_places.append((len(body), port, clock))
         body.append("    }")
 
     buses = {}
@@ -457,6 +496,16 @@ def main():
     if writer.bus_open:
         body.append("    }")
 
+    for place, port, clock in reversed(pulse_places):
+        lines = [f"      timing() {{", f'        related_pin : "{port}";', "        timing_type : min_pulse_width;"]
+        writer.body = lines
+        for side, transition in ((0, "rise"), (1, "fall")):
+            row = [clock["pulse"][slew][side] for slew in clock_slews]
+            writer.table(f"{transition}_constraint", ["constrained_pin_transition"], [clock_slews], [row], 8)
+        lines.append("      }")
+        body[place:place] = lines
+    writer.body = body
+
     text = [
         "/* Generated by make views from the routed layout, do not edit. */",
         "/* Port timing by OpenSTA over a grid (scripts/views/characterize.tcl), tables by scripts/views/write_liberty.py. */",
@@ -492,6 +541,7 @@ def main():
     text += [
         f'  cell ("{design}") {{',
         f"    area : {lef_area(lef_path):.4f};",
+        f"    cell_leakage_power : {grid['leakage'] * 1e12:.1f};",
         "    is_macro_cell : true;",
         "    dont_touch : true;",
         "    dont_use : true;",
