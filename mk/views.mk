@@ -55,14 +55,18 @@ $(VIEW_GRID)/axes.txt: FORCE
 	  "between $(BETWEEN_CLOCK_SLEWS) / $(BETWEEN_INPUT_SLEWS) / $(BETWEEN_LOADS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# $(1) design, $(2) corner role, $(3) netlist, $(4) constraints, $(5) more settings
+# $(1) design, $(2) corner role, $(3) netlist, $(4) constraints, $(5) more settings.
+# The grid is written beside its name and moved there when whole: the grids are
+# precious, so a call that is stopped keeps them, and a half-written one would
+# otherwise stand as newer than its inputs.
 define view_grid
 	@mkdir -p $(VIEW_GRID)/logs
 	@echo "views: port timing over the grid -> $@"
 	@VIEWS_DESIGN=$(1) VIEWS_CORNER=$(call check_corner,$(2)) VIEWS_NETLIST=$(3) VIEWS_SPEF=$(VIEWS)/$(1)/$(1)_$(2).spef \
-	  VIEWS_SDC=$(4) VIEWS_OUTPUT=$@ $(5) \
+	  VIEWS_SDC=$(4) VIEWS_OUTPUT=$@.part $(5) \
 	  $(STA) -no_splash -exit scripts/views/characterize.tcl > $(VIEW_GRID)/logs/$(notdir $@).log 2>&1 \
-	  || { grep -v '^Warning' $(VIEW_GRID)/logs/$(notdir $@).log | tail -5; rm -f $@; exit 1; }
+	  || { grep -v '^Warning' $(VIEW_GRID)/logs/$(notdir $@).log | tail -5; rm -f $@.part; exit 1; }
+	@mv $@.part $@
 endef
 
 # $(1) corner role; a grid file's stem names its share (input<clock slew> or load<load>)
