@@ -82,7 +82,7 @@ g1500 top fast      39.2 / 50.1 ps         27.7 / 37.5 ps      186 uW           
 
 The largest differences between points are on output transitions, as before; at the constraints' point the pulse widths agreed to the tables' rounding, and between points within the constraints' tolerance. At 1,350 MHz each half period is 370 ps, at 1,500 MHz 333 ps, so the narrowest pulses leave the clock's own duty cycle a wide margin. The leakage at SS (0.63 V, 100 C) is about nine times that at TT; the grade's tile, with 14.7% SLVT cells against 2.7%, leaks 2.6 times as much at SS and 3.5 times at TT as the released grade's.
 
-The grade's ``make views`` was stopped once, to restart it at ``-j14`` instead of ``-j6``. The stop left seven half-written grids of the tile's slow view, which make, since the grids are precious, would have taken as up to date (the writer's end-line check would then have stopped it); they were removed by hand before the restart. Since commit CCCCCCC each grid is written beside its name and moved there when whole: a stop 45 s into a session then left only the partial file, and the next call rebuilt that one grid and wrote the tile's slow view byte-identical to the committed one.
+The grade's ``make views`` was stopped once, to restart it at ``-j14`` instead of ``-j6``. The stop left seven half-written grids of the tile's slow view, which make, since the grids are precious, would have taken as up to date (the writer's end-line check would then have stopped it); they were removed by hand before the restart. Since commit e98a892 each grid is written beside its name and moved there when whole: a stop 45 s into a session then left only the partial file, and the next call rebuilt that one grid and wrote the tile's slow view byte-identical to the committed one.
 
 The timing tables of the rebuilt views are byte-identical to those of release 1.1: each view only gained its pulse width groups, their template and the leakage line (15 lines in a tile view, 25 in a top view), and the LEF and SDC views did not change. Three planted faults were added and caught: the tile's high pulse shifted by 5 ps (also read between grid points), its leakage 5% higher, and port timing without its pulse width line.
 
