@@ -111,6 +111,12 @@ built = "build/views/rmu/*.sdc"
 committed = "views/rmu/rmu_bumps.csv"
 built = "build/top/bumps.csv"
 
+# release 1.2 recovers 10% of release 1.1's power at TT on the peak workload
+# (doc/plan.rst, "Power")
+[[goal]]
+figure = "power_mw"
+max = 58.0
+
 # the project's own checks, each failing on a fault planted in the build
 [[fault]]
 name = "floorplan_channel"

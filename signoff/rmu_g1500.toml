@@ -115,6 +115,12 @@ built = "build/g1500/views/rmu/*.sdc"
 committed = "views/g1500/rmu/rmu_bumps.csv"
 built = "build/g1500/top/bumps.csv"
 
+# release 1.2 recovers 10% of release 1.1's power at TT on the peak workload
+# (doc/plan.rst, "Power")
+[[goal]]
+figure = "power_mw"
+max = 67.7
+
 # the project's own checks, each failing on a fault planted in the build
 [[fault]]
 name = "floorplan_channel"
