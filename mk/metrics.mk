@@ -6,13 +6,27 @@ TILE_FINAL := $(GRADE_BUILD)/tile/final
 TOP_FINAL := $(GRADE_BUILD)/top/final
 TILE_LEF := $(GRADE_BUILD)/tile/rmu_tile.lef
 
-# parasitics of each level
-# the default is sign-off's extraction, which needs a whole sign-off run. A level
-# set to layout is extracted here from its final DEF with the kit's rules.
+# parasitics of each level, with the record of the layout they were extracted from
+# the default is sign-off's extraction by its parasitics check alone, which the
+# views take too (mk/views.mk). A level set to layout is extracted here from its
+# final DEF with the kit's rules. The sessions take a SPEF only when the layout
+# beside their netlist has the recorded md5 sum.
 TILE_PARASITICS ?= signoff
 TOP_PARASITICS ?= signoff
-tile_spef = $(if $(filter signoff,$(TILE_PARASITICS)),$(BUILD)/signoff/$(TILE_NAME)/parasitics/$(1).spef,$(METRICS)/parasitics/tile.spef)
-top_spef = $(if $(filter signoff,$(TOP_PARASITICS)),$(BUILD)/signoff/$(TOP_NAME)/parasitics/$(1).spef,$(METRICS)/parasitics/top.spef)
+ifeq ($(TILE_PARASITICS),signoff)
+tile_spef = $(call signoff_parasitics,rmu_tile)/parasitics/$(1).spef
+TILE_SPEF_RECORD := $(call signoff_parasitics,rmu_tile)/done
+else
+tile_spef = $(METRICS)/parasitics/tile.spef
+TILE_SPEF_RECORD := $(METRICS)/parasitics/tile.md5
+endif
+ifeq ($(TOP_PARASITICS),signoff)
+top_spef = $(call signoff_parasitics,rmu)/parasitics/$(1).spef
+TOP_SPEF_RECORD := $(call signoff_parasitics,rmu)/done
+else
+top_spef = $(METRICS)/parasitics/top.spef
+TOP_SPEF_RECORD := $(METRICS)/parasitics/top.md5
+endif
 ifneq ($(filter layout,$(TILE_PARASITICS) $(TOP_PARASITICS)),)
 metrics-clock metrics-timing-setup metrics-timing-hold metrics-timing-shift metrics-timing-shift-setup: metrics-parasitics
 endif
@@ -23,8 +37,10 @@ define expect_fail
 	  else echo "metrics fault $(1): caught ($$(grep -m1 '^FAIL' $(METRICS)/fault_$(1).log))"; fi
 endef
 
-.PHONY: metrics metrics-utilization metrics-channels metrics-clock metrics-slvt metrics-timing metrics-parasitics metrics-ir metrics-drop-maps
-metrics: metrics-utilization metrics-channels metrics-clock metrics-slvt metrics-timing metrics-ir metrics-drop-maps
+.PHONY: metrics metrics-utilization metrics-channels metrics-clock metrics-slvt metrics-timing metrics-parasitics metrics-ir \
+  metrics-arrival metrics-drop-maps
+metrics: metrics-utilization metrics-channels metrics-clock metrics-slvt metrics-timing metrics-ir metrics-arrival \
+  metrics-drop-maps
 
 metrics-utilization:
 	@mkdir -p $(METRICS)
@@ -45,20 +61,22 @@ metrics-channels:
 	@rm -f $(METRICS)/wide_channel.def
 
 # clock arrivals at the slow corner, a session a level
+# the second planted fault gives the top's session the tile's parasitics record
+top_clock = METRICS_LEVEL=top METRICS_NETLIST=$(TOP_FINAL).v METRICS_SPEF=$(call top_spef,SS) METRICS_SPEF_RECORD=$(1) \
+  METRICS_TILE_VIEW=$(GRADE_BUILD)/tile/rmu_tile_slow.lib METRICS_SDC=constraints/rmu.sdc METRICS_OUTPUT=$(2) \
+  $(STA) -no_splash -exit scripts/metrics/clock_arrivals.tcl
 metrics-clock:
 	@mkdir -p $(METRICS)
-	METRICS_LEVEL=tile METRICS_NETLIST=$(TILE_FINAL).v METRICS_SPEF=$(call tile_spef,SS) \
+	METRICS_LEVEL=tile METRICS_NETLIST=$(TILE_FINAL).v METRICS_SPEF=$(call tile_spef,SS) METRICS_SPEF_RECORD=$(TILE_SPEF_RECORD) \
 	  METRICS_SDC=constraints/rmu_tile.sdc METRICS_OUTPUT=$(METRICS)/tile_clock.tsv \
 	  $(STA) -no_splash -exit scripts/metrics/clock_arrivals.tcl > $(METRICS)/tile_clock.log 2>&1 \
 	  || { grep -v '^Warning' $(METRICS)/tile_clock.log | tail -5; exit 1; }
-	METRICS_LEVEL=top METRICS_NETLIST=$(TOP_FINAL).v METRICS_SPEF=$(call top_spef,SS) \
-	  METRICS_TILE_VIEW=$(GRADE_BUILD)/tile/rmu_tile_slow.lib METRICS_SDC=constraints/rmu.sdc \
-	  METRICS_OUTPUT=$(METRICS)/top_clock.tsv \
-	  $(STA) -no_splash -exit scripts/metrics/clock_arrivals.tcl > $(METRICS)/top_clock.log 2>&1 \
+	$(call top_clock,$(TOP_SPEF_RECORD),$(METRICS)/top_clock.tsv) > $(METRICS)/top_clock.log 2>&1 \
 	  || { grep -v '^Warning' $(METRICS)/top_clock.log | tail -5; exit 1; }
 	python3 scripts/metrics/clock_tree.py $(METRICS)/tile_clock.tsv $(METRICS)/top_clock.tsv
 	$(call expect_fail,clock,METRICS_UNIT_SKEW_MAX=30 \
 	  python3 scripts/metrics/clock_tree.py $(METRICS)/tile_clock.tsv $(METRICS)/top_clock.tsv)
+	$(call expect_fail,parasitics_record,$(call top_clock,$(TILE_SPEF_RECORD),$(METRICS)/fault_parasitics_record.tsv))
 
 metrics-slvt:
 	@mkdir -p $(METRICS)
@@ -71,6 +89,7 @@ metrics-slvt:
 # keep at the core clock
 flat_timing = METRICS_CORNER=$(1) METRICS_CHECK=$(2) METRICS_MODE=$(3) METRICS_TILE_NETLIST=$(TILE_FINAL).v \
   METRICS_TOP_NETLIST=$(TOP_FINAL).v METRICS_TILE_SPEF=$(call tile_spef,$(1)) METRICS_TOP_SPEF=$(call top_spef,$(1)) \
+  METRICS_TILE_SPEF_RECORD=$(TILE_SPEF_RECORD) METRICS_TOP_SPEF_RECORD=$(TOP_SPEF_RECORD) \
   METRICS_SDC=constraints/rmu.sdc METRICS_OUTPUT=$(METRICS)/flat_$(2)_$(3).txt $(4) \
   $(STA) -no_splash -exit scripts/metrics/flat_timing.tcl > $(METRICS)/flat_$(2)_$(3).log 2>&1 \
   || { grep -v '^Warning' $(METRICS)/flat_$(2)_$(3).log | tail -5; exit 1; }
@@ -111,10 +130,12 @@ metrics-parasitics:
 ifeq ($(TILE_PARASITICS),layout)
 	METRICS_DEF=$(TILE_FINAL).def METRICS_OUTPUT=$(METRICS)/parasitics/tile.spef \
 	  $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/metrics/extract.tcl > $(METRICS)/parasitics/tile.log 2>&1
+	md5sum $(TILE_FINAL).def > $(TILE_SPEF_RECORD)
 endif
 ifeq ($(TOP_PARASITICS),layout)
 	METRICS_DEF=$(TOP_FINAL).def METRICS_LEFS=$(TILE_LEF) METRICS_OUTPUT=$(METRICS)/parasitics/top.spef \
 	  $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/metrics/extract.tcl > $(METRICS)/parasitics/top.log 2>&1
+	md5sum $(TOP_FINAL).def > $(TOP_SPEF_RECORD)
 endif
 
 # drop of each rail over both levels
@@ -125,6 +146,18 @@ metrics-ir:
 	@mkdir -p $(METRICS)
 	python3 scripts/metrics/ir_total.py $(TILE_IR_REPORT) $(TOP_IR_REPORT)
 	$(call expect_fail,ir,python3 scripts/metrics/ir_total.py $(TILE_IR_REPORT) $(TOP_IR_REPORT) 0.1)
+
+# sign-off's mean clock arrival at the top's port registers against release 1.1's
+# the planted fault moves the figures 3 ps, later at SS and FF and earlier at TT
+ARRIVAL_REPORT ?= $(BUILD)/signoff/$(TOP_NAME)/report.json
+move_arrivals = import json, sys; report = json.load(open(sys.argv[1])); figures = report["figures"]; \
+  [figures.update({f"clock_arrival_clk_func_{corner}_ns": figures[f"clock_arrival_clk_func_{corner}_ns"] + step}) \
+  for corner, step in (("SS", 0.003), ("TT", -0.003), ("FF", 0.003))]; json.dump(report, sys.stdout, indent=1)
+metrics-arrival:
+	@mkdir -p $(METRICS)
+	python3 scripts/metrics/mean_arrival.py $(ARRIVAL_REPORT) $(TOP_NAME)
+	python3 -c '$(move_arrivals)' $(ARRIVAL_REPORT) > $(METRICS)/moved_arrival.json
+	$(call expect_fail,arrival,python3 scripts/metrics/mean_arrival.py $(METRICS)/moved_arrival.json $(TOP_NAME))
 
 # drop maps of each level and rail
 # one colour scale a level, full red at the level's share of the drop

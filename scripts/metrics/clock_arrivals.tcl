@@ -2,7 +2,7 @@ source [file dirname [info script]]/session.tcl
 
 set level [setting METRICS_LEVEL]
 set netlist [readable [setting METRICS_NETLIST]]
-set spef [fresh_spef [setting METRICS_SPEF] $netlist]
+set spef [matching_spef [setting METRICS_SPEF] [setting METRICS_SPEF_RECORD] $netlist]
 set output [setting METRICS_OUTPUT]
 
 read_kit SS

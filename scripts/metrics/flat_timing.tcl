@@ -8,8 +8,8 @@ if {$check ni {setup hold}} {
 set mode [setting METRICS_MODE func]
 set tile_netlist [readable [setting METRICS_TILE_NETLIST]]
 set top_netlist [readable [setting METRICS_TOP_NETLIST]]
-set tile_spef [fresh_spef [setting METRICS_TILE_SPEF] $tile_netlist]
-set top_spef [fresh_spef [setting METRICS_TOP_SPEF] $top_netlist]
+set tile_spef [matching_spef [setting METRICS_TILE_SPEF] [setting METRICS_TILE_SPEF_RECORD] $tile_netlist]
+set top_spef [matching_spef [setting METRICS_TOP_SPEF] [setting METRICS_TOP_SPEF_RECORD] $top_netlist]
 set output [setting METRICS_OUTPUT]
 
 # both levels' netlists linked into one design

@@ -12,8 +12,10 @@ set output [setting METRICS_OUTPUT]
 # netlists and parasitics
 set tile_netlist [readable $build/tile/final.v]
 set top_netlist [readable $build/top/final.v]
-set tile_spef [setting METRICS_TILE_SPEF $build/signoff/rmu_tile/parasitics/$corner.spef]
-set top_spef [setting METRICS_TOP_SPEF $build/signoff/rmu/parasitics/$corner.spef]
+set tile_spef [setting METRICS_TILE_SPEF $build/signoff/rmu_tile.parasitics/parasitics/$corner.spef]
+set tile_record [setting METRICS_TILE_SPEF_RECORD $build/signoff/rmu_tile.parasitics/done]
+set top_spef [setting METRICS_TOP_SPEF $build/signoff/rmu.parasitics/parasitics/$corner.spef]
+set top_record [setting METRICS_TOP_SPEF_RECORD $build/signoff/rmu.parasitics/done]
 
 read_kit $corner
 if {$level eq "top"} {
@@ -29,13 +31,13 @@ if {$level ne "tile"} {
 
 if {$level eq "tile"} {
   link_design rmu_tile
-  read_spef [fresh_spef $tile_spef $tile_netlist]
+  read_spef [matching_spef $tile_spef $tile_record $tile_netlist]
   read_constraints constraints/rmu_tile.sdc $mode
 } else {
   link_design rmu
-  read_spef [fresh_spef $top_spef $top_netlist]
+  read_spef [matching_spef $top_spef $top_record $top_netlist]
   if {$level eq "flat"} {
-    fresh_spef $tile_spef $tile_netlist
+    matching_spef $tile_spef $tile_record $tile_netlist
     foreach tile [get_cells -filter "ref_name == rmu_tile" *] {
       read_spef -path [get_full_name $tile] $tile_spef
     }

@@ -20,12 +20,27 @@ proc readable {path} {
   return $path
 }
 
-# parasitics extracted before the netlist was written belong to another layout
-proc fresh_spef {spef netlist} {
+# parasitics are taken only with the record of their extraction, md5sum's line
+# for the layout that was extracted (mk/views.mk). The file of that name beside
+# the netlist, the final DEF written with it, must have the recorded sum. Dates
+# are not compared, since a rebuild writes an unchanged layout anew.
+proc matching_spef {spef record netlist} {
   readable $spef
-  if {[file mtime $spef] < [file mtime $netlist]} {
-    fail "$spef is older than $netlist"
+  set file [open [readable $record]]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  if {[llength $lines] != 1 || ![regexp {^\\?([0-9a-f]{32}) [ *](.+)$} [lindex $lines 0] -> recorded named]} {
+    fail "no md5 sum of a layout in $record"
   }
+  set layout [readable [file join [file dirname $netlist] [file tail $named]]]
+  if {[catch {exec md5sum < $layout} sum]} {
+    fail "md5sum of $layout: $sum"
+  }
+  set sum [lindex $sum 0]
+  if {$sum ne $recorded} {
+    fail "$spef belongs to another layout: $record gives $recorded for $named, $layout has $sum"
+  }
+  puts "parasitics $spef match $layout (md5 $sum)"
   return $spef
 }
 
