@@ -58,3 +58,21 @@ check-reset-faults: $(SIM_CELLS)
 	$(RESET_FAULT) --netlist $(SIM_TOP_NETLIST) --library $(SIM_TILE_NETLIST) --module rmu --port res_valid --output $(SIM_BUILD)/reset/faults/top_valid.v
 	$(RESET_RUN) --bench tests/reset/reset_top_tb.sv --bench-top reset_top_tb --netlist $(SIM_TILE_NETLIST) --netlist $(SIM_BUILD)/reset/faults/top_valid.v \
 	  --work $(SIM_BUILD)/reset/top_valid --expect res_valid
+
+# S1 container gating in RTL, then the enable taken from the registered selects
+# the run uses the RTL alone, so it is the same for every grade
+GATING_BUILD := $(BUILD)/gating
+GATING_RUN = $(PYTHON) scripts/gating/run_gating.py --design design.json --bench tests/gating/kit_cells.sv \
+  --bench tests/gating/gating_tb.sv --bench-top gating_tb --simulate "$(SIM_COMMAND)" --timeout $(SIM_TIMEOUT)
+
+.PHONY: check-gating check-gating-design check-gating-fault
+check-gating: check-gating-design check-gating-fault
+
+check-gating-design:
+	$(GATING_RUN) --work $(GATING_BUILD)/design
+
+check-gating-fault:
+	@mkdir -p $(GATING_BUILD)/fault
+	$(PYTHON) scripts/gating/plant_fault.py --source rtl/top/rmu_crossbar.sv --output $(GATING_BUILD)/fault/rmu_crossbar.sv
+	$(GATING_RUN) --substitute rtl/top/rmu_crossbar.sv=$(GATING_BUILD)/fault/rmu_crossbar.sv --work $(GATING_BUILD)/fault \
+	  --expect "first header under a new select"
