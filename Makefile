@@ -77,7 +77,7 @@ function-top:
 # checks are those of the released grade
 .PHONY: route-g1500
 check: function route route-g1500
-	$(MAKE) check-routed early check-floorplan equiv check-scan check-reset
+	$(MAKE) check-routed early check-floorplan equiv check-scan check-reset check-gating
 	$(MAKE) GRADE=g1500 check-routed early check-floorplan
 route-g1500: $(BUILD)/tile/synth.v $(BUILD)/top/synth.v
 	$(MAKE) GRADE=g1500 route
@@ -91,7 +91,7 @@ SIGNOFF_FLAGS ?=
 signoff: route view-files check-views
 	signoff run $(TILE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(TOP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) metrics check-scan check-reset
+	$(MAKE) metrics check-scan check-reset check-gating
 
 # the whole sign-off of both grades, the released grade first; the layouts of
 # both grades are built side by side under make -j first

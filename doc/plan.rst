@@ -180,7 +180,7 @@ skew across the unit              120 ps        120 ps                     55.6 
 
 The mean arrival at the tile registers is 250 + 280 = 530 ps, and the latest tile register is at about 530 + 30 = 560 ps, which leaves 90 ps below the 650 ps limit. The top's registers are balanced to the same mean and lie, with the tile registers, within the 120 ps unit skew. The port registers are also clocked at the mean, because sign-off counts the port budgets from the mean clock arrival at the unit's registers (see Budgets). The neighbouring units of the stage are built to the same insertion delay, so their port timing meets this unit's at that mean. The skew report lists the arrival of every port register against the mean.
 
-Clock gates are integrated clock-gating cells with their test enable tied to ``scan_en``. A tile has one gate for the bounds of each entry, one for its action and one for each staging word, which is 2 x 36 + 5 = 77 gates at ``ENTRIES`` = 36. The 36 ``valid`` bits run on the free clock with a load enable.
+Clock gates are integrated clock-gating cells with their test enable tied to ``scan_en``. A tile has one gate for the bounds of each entry, one for its action, one for each staging word and one for the address and data registers at its ``cfg_`` pins, which is 2 x 36 + 5 + 1 = 78 gates at ``ENTRIES`` = 36. The 36 ``valid`` bits run on the free clock with a load enable. The top has 55 gates: one for each container's S1 registers, one for each key's one-hot select registers, one for the configuration's own registers, two for the priority compares and one for the address and data of each ``cfg_`` stage (see Power).
 
 ``pclk`` enters on the south edge at the west end and clocks only the APB slave and its synchronizers. A clock multiplexer at the root of the APB domain passes ``clk`` instead of ``pclk`` while ``scan_mode`` is high, and all registers therefore shift on the core clock port in test. In ``func`` the paths between the two domains are bounded by the specification's maximum delay for crossings and asynchronous inputs (see Budgets). That bound is safe because each crossing is either a two-flop synchronizer or address and data held stable by the four-phase handshake while its request is up.
 
@@ -294,6 +294,32 @@ margin                 244 ps                                139 ps
 =====================  ====================================  ===================================
 
 Each path sums to 740.7 ps, and the combined margin of each (265 ps and 383 ps) covers the 120 ps by which the launching and capturing registers may differ in clock arrival. S7 to S8 stays inside the top and carries up to about 230 um of wire from column 0 to the east end, well within one stage.
+
+Power
+-----
+
+Release 1.1 drew 64.5 mW at 1,350 MHz and 75.3 mW at 1,500 MHz at TT on the peak workload, by sign-off's figure. Release 1.2 is to draw at least 10% less in both grades, with every other target of both grades as released.
+
+======================================================  ===================  ===================
+Figure                                                  1,350 MHz            1,500 MHz
+======================================================  ===================  ===================
+unit power at TT on the peak workload (sign-off's)      at most 58.0 mW      at most 67.7 mW
+mean clock arrival at the port registers, SS, TT, FF    376.4, 262.7,        398.2, 280.6,
+                                                        198.9 ps, each       214.9 ps, each
+                                                        within 2.5 ps        within 2.5 ps
+======================================================  ===================  ===================
+
+Sign-off judges the power goals in both tops' configurations. The mean clock arrival is the one that the stage's neighbouring units are matched to. Sign-off counts the port budgets from the new mean and cannot see it move, so the project's clock metrics compare it with release 1.1's. The static drop limit applies at 1.25 times each grade's new power.
+
+In the workload a new header and new keys arrive every cycle, so the tiles' compare and key fan-out (68% of a tile) have no lever that keeps the function. Of the top's own power, the S1 registers and their wires to the crossbar are the largest part (runs/power-recovery.rst). Only the containers that a key select names are read, and in the workload about 13 of 32 are named.
+
+S1 container gating
+    Each container's 32 S1 registers are behind one clock gate, placed in the west strip with them. Its enable is the decode of the current XSEL values, which is the value that the crossbar's one-hot select registers take at the same edge. The crossbar reads container c in cycle m under the select registered at edge m, from data loaded at that edge, so a container that no select names holds its last header without any effect on a result. The enable does not also hold the old container open for a cycle, since that cycle's data is never read. After a core reset every select names container 0.
+
+Registers that change only on writes
+    The one-hot select registers of each key load at the edge after that key's XSEL is written or reset, under a gate enabled by a one-cycle flag that the write sets. The configuration's select, priority and default-action registers have one gate, open for a local write and during reset. The priority compares of the final merge load at the edge after a priority write or reset and their delayed copies one edge later, each under a gate. The address and data registers of each ``cfg_`` stage and of each tile's ``cfg_`` pins load only with a write or read strobe, which is the only time that the tiles sample them.
+
+Threshold choice moves only leakage, which is 0.15% of the unit's power at TT at 1,350 MHz and 0.4% at 1,500 MHz, and is no lever here.
 
 Resets
 ------

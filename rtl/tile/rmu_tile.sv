@@ -71,7 +71,17 @@ module rmu_tile #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // address and data are read only under a strobe
+  logic transfer_clk;
+
+  rmu_clock_gate u_transfer_gate (
+    .clk         (clk),
+    .enable      (cfg_write || cfg_read),
+    .test_enable (scan_en),
+    .gated_clk   (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
     address    <= cfg_addr;
     write_data <= cfg_wdata;
   end

@@ -60,7 +60,10 @@ module rmu
   logic [COLUMNS-1:0][ACTION_WIDTH-1:0]   column_action;
 
   logic [KEYS-1:0][SELECT_WIDTH-1:0]      xsel;
+  logic [KEYS-1:0]                        xsel_written;
+  logic [CONTAINERS-1:0]                  container_load;
   logic [SOURCES-1:0][PRIORITY_WIDTH-1:0] prio;
+  logic                                   prio_written;
   logic [ACTION_WIDTH-1:0]                default_action;
 
   logic                                   request;
@@ -115,26 +118,31 @@ module rmu
 
   // west strip and crossbar
   rmu_input u_input (
-    .clk          (clk),
-    .hdr_valid    (hdr_valid),
-    .hdr_ready    (hdr_ready),
-    .hdr_data     (hdr_data),
-    .em_hit       (em_hit),
-    .em_action    (em_action),
-    .valid        (input_valid),
-    .containers   (containers),
-    .exact_hit    (input_exact_hit),
-    .exact_action (input_exact_action)
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .hdr_valid      (hdr_valid),
+    .hdr_ready      (hdr_ready),
+    .hdr_data       (hdr_data),
+    .container_load (container_load),
+    .em_hit         (em_hit),
+    .em_action      (em_action),
+    .valid          (input_valid),
+    .containers     (containers),
+    .exact_hit      (input_exact_hit),
+    .exact_action   (input_exact_action)
   );
 
   rmu_crossbar u_crossbar (
-    .clk        (clk),
-    .rst_n      (header_rst_n),
-    .valid      (input_valid),
-    .containers (containers),
-    .xsel       (xsel),
-    .key_valid  (key_valid),
-    .keys       (keys)
+    .clk            (clk),
+    .rst_n          (header_rst_n),
+    .scan_en        (scan_en),
+    .valid          (input_valid),
+    .containers     (containers),
+    .xsel           (xsel),
+    .xsel_written   (xsel_written),
+    .container_load (container_load),
+    .key_valid      (key_valid),
+    .keys           (keys)
   );
 
   rmu_em_delay u_em_delay (
@@ -386,7 +394,9 @@ module rmu
   // final merge at the east end
   rmu_beats u_beats (
     .clk          (clk),
+    .scan_en      (scan_en),
     .prio         (prio),
+    .prio_written (prio_written),
     .column_beats (column_beats),
     .merge_beats  (merge_beats)
   );
@@ -435,6 +445,7 @@ module rmu
   rmu_config u_config (
     .clk            (clk),
     .rst_n          (config_rst_n),
+    .scan_en        (scan_en),
     .request        (request),
     .request_addr   (request_addr),
     .request_wdata  (request_wdata),
@@ -444,7 +455,9 @@ module rmu
     .response_error (response_error),
     .core_ready     (core_ready),
     .xsel           (xsel),
+    .xsel_written   (xsel_written),
     .prio           (prio),
+    .prio_written   (prio_written),
     .default_action (default_action),
     .cfg_addr       (cfg_addr),
     .cfg_wdata      (cfg_wdata),
@@ -459,6 +472,7 @@ module rmu
   ) u_cfg_stage0 (
     .clk         (clk),
     .rst_n       (config_rst_n),
+    .scan_en     (scan_en),
     .addr_in     (cfg_addr),
     .wdata_in    (cfg_wdata),
     .write_in    (cfg_write),
@@ -478,6 +492,7 @@ module rmu
   ) u_cfg_stage1 (
     .clk         (clk),
     .rst_n       (config_rst_n),
+    .scan_en     (scan_en),
     .addr_in     (stage_addr[0]),
     .wdata_in    (stage_wdata[0]),
     .write_in    (stage0_write[7:2]),
@@ -497,6 +512,7 @@ module rmu
   ) u_cfg_stage2 (
     .clk         (clk),
     .rst_n       (config_rst_n),
+    .scan_en     (scan_en),
     .addr_in     (stage_addr[1]),
     .wdata_in    (stage_wdata[1]),
     .write_in    (stage1_write[5:2]),
@@ -516,6 +532,7 @@ module rmu
   ) u_cfg_stage3 (
     .clk         (clk),
     .rst_n       (config_rst_n),
+    .scan_en     (scan_en),
     .addr_in     (stage_addr[2]),
     .wdata_in    (stage_wdata[2]),
     .write_in    (stage2_write[3:2]),

@@ -4,10 +4,35 @@ module rmu_beats
   localparam int COLUMNS = TILES / 2
 ) (
   input  logic                                   clk,
+  input  logic                                   scan_en,
   input  logic [SOURCES-1:0][PRIORITY_WIDTH-1:0] prio,
+  input  logic                                   prio_written,
   output logic [COLUMNS-1:0]                     column_beats,
   output logic [SOURCES-1:0][SOURCES-1:0]        merge_beats
 );
+
+  logic prio_settled;
+  logic current_clk;
+  logic delayed_clk;
+
+  // the compares load at the edge after a priority write, their copies one edge later
+  always_ff @(posedge clk) begin
+    prio_settled <= prio_written;
+  end
+
+  rmu_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (prio_written),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  rmu_clock_gate u_delayed_gate (
+    .clk         (clk),
+    .enable      (prio_settled),
+    .test_enable (scan_en),
+    .gated_clk   (delayed_clk)
+  );
 
   // only pairs i < j are held, because beats[j][i] is the complement of beats[i][j]
   for (genvar i = 0; i < SOURCES; i++) begin : g_row
@@ -16,8 +41,11 @@ module rmu_beats
         logic current;
         logic delayed;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge current_clk) begin
           current <= prio[i] <= prio[j];
+        end
+
+        always_ff @(posedge delayed_clk) begin
           delayed <= current;
         end
 

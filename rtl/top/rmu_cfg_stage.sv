@@ -6,6 +6,7 @@ module rmu_cfg_stage
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic [CFG_ADDR_WIDTH-1:0] addr_in,
   input  logic [DATA_WIDTH-1:0]     wdata_in,
   input  logic [STROBES-1:0]        write_in,
@@ -31,7 +32,17 @@ module rmu_cfg_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  // address and data move only with a strobe, which is all that the tiles sample them with
+  logic transfer_clk;
+
+  rmu_clock_gate u_transfer_gate (
+    .clk         (clk),
+    .enable      (|write_in || |read_in),
+    .test_enable (scan_en),
+    .gated_clk   (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
     addr <= addr_in;
     wdata <= wdata_in;
   end

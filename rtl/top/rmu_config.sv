@@ -7,6 +7,7 @@ module rmu_config
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
 
   // handshake with the apb domain
   input  logic                                   request,
@@ -20,7 +21,9 @@ module rmu_config
 
   // lookup settings
   output logic [KEYS-1:0][SELECT_WIDTH-1:0]      xsel,
+  output logic [KEYS-1:0]                        xsel_written,
   output logic [SOURCES-1:0][PRIORITY_WIDTH-1:0] prio,
+  output logic                                   prio_written,
   output logic [ACTION_WIDTH-1:0]                default_action,
 
   // tile bus
@@ -74,6 +77,7 @@ module rmu_config
   logic [TILES-1:0]                 to_tile;
   logic                             to_local;
   logic                             local_write;
+  logic                             local_clk;
   logic [DATA_WIDTH-1:0]            local_rdata;
   logic                             finish;
 
@@ -157,14 +161,22 @@ module rmu_config
 
   assign local_write = state == EXECUTE && write;
 
-  always_ff @(posedge clk) begin
+  // the local registers change only on their writes and on reset
+  rmu_clock_gate u_local_gate (
+    .clk         (clk),
+    .enable      (local_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (local_clk)
+  );
+
+  always_ff @(posedge local_clk) begin
     if (!rst_n) begin
       xsel <= '0;
       for (int s = 0; s < SOURCES; s++) begin
         prio[s] <= PRIORITY_WIDTH'(s);
       end
       default_action <= '0;
-    end else if (local_write) begin
+    end else begin
       for (int k = 0; k < KEYS; k++) begin
         if (to_xsel && index == 4'(k)) begin
           xsel[k] <= wdata[SELECT_WIDTH-1:0];
@@ -178,6 +190,20 @@ module rmu_config
       if (to_default) begin
         default_action <= wdata[ACTION_WIDTH-1:0];
       end
+    end
+  end
+
+  // The registers decoded from a select or a priority load at the edge after
+  // it changes, so each write and the reset mark that edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xsel_written <= '1;
+      prio_written <= 1'b1;
+    end else begin
+      for (int k = 0; k < KEYS; k++) begin
+        xsel_written[k] <= local_write && to_xsel && index == 4'(k);
+      end
+      prio_written <= local_write && to_prio;
     end
   end
 
