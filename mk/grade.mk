@@ -1,13 +1,30 @@
 # layout settings of each speed grade (doc/plan.rst, "Speed grades"), passed to the
-# layout sessions in their environment (flow_setting in flow/common/kit.tcl); the
-# released grade keeps every default
+# layout sessions in their environment (flow_setting in flow/common/kit.tcl)
 TILE_GRADE_SETTINGS :=
 TOP_GRADE_SETTINGS :=
 GRADE_ROUTE_GATES :=
 
-ifeq ($(GRADE),g1500)
-# the released layout's tile outline, kept as it is rather than derived from the netlist
+# the tile outline of release 1.1, kept in both grades rather than derived from
+# the netlist, so that the unit's outline, grid and bumps stay as released
 TILE_GRADE_SETTINGS += FLOW_CORE_SITES=884 FLOW_CORE_ROWS=354
+
+# detailed routing starts only with global routing no worse than the grade's in
+# release 1.1: tracks over capacity before and after the repairs on global
+# routes (runs/closure.rst, runs/grade-1500.rst, runs/power-recovery.rst). A gate that
+# is missed lets detailed routing go on only while signoff/pending lists it for
+# the level (flow.LEVEL:route_gate), as an open item; the key is the project's
+# own, since the gate is no check of sign-off's.
+TILE_GRADE_SETTINGS += ROUTE_GATE_LEVEL=flow.$(TILE_NAME)
+TOP_GRADE_SETTINGS += ROUTE_GATE_LEVEL=flow.$(TOP_NAME)
+
+# the released grade's tile of release 1.1 had one edge a track over capacity,
+# before and after its repairs, beside its clock root buffer
+ifeq ($(GRADE),)
+TILE_GRADE_SETTINGS += ROUTE_OVERFLOW_MOST=1 ROUTE_REPAIR_OVERFLOW_MOST=1
+TOP_GRADE_SETTINGS += ROUTE_OVERFLOW_MOST=46 ROUTE_REPAIR_OVERFLOW_MOST=32
+GRADE_ROUTE_GATES := tile:route_congestion:1 tile:route_congestion_repair:1 \
+  top:route_congestion:46 top:route_congestion_repair:32
+else ifeq ($(GRADE),g1500)
 
 # the top's corner where the west strip meets the spine: the APB logic that only
 # the APB registers and ports feed stays in the APB fence, and the APB registers'
@@ -18,17 +35,10 @@ TOP_GRADE_SETTINGS += FENCE_CONES=apb:u_apb.*:apb_* SCAN_ENABLE_FENCE_BUFFERS=ap
 # loads, go back beside them in the ECO stage (more than 20 um off)
 TOP_GRADE_SETTINGS += ECO_STRAY_LIMIT=20
 
-# detailed routing starts only with global routing no worse than the released
-# grade's: tracks over capacity before and after the repairs on global routes
-TILE_GRADE_SETTINGS += ROUTE_OVERFLOW_MOST=1 ROUTE_REPAIR_OVERFLOW_MOST=1
-TOP_GRADE_SETTINGS += ROUTE_OVERFLOW_MOST=46 ROUTE_REPAIR_OVERFLOW_MOST=32
-# a gate that is missed lets detailed routing go on only while signoff/pending
-# lists it for the level (flow.LEVEL:route_gate), as an open item; the key is
-# the project's own, since the gate is no check of sign-off's
-TILE_GRADE_SETTINGS += ROUTE_GATE_LEVEL=flow.rmu_tile_g1500
-TOP_GRADE_SETTINGS += ROUTE_GATE_LEVEL=flow.rmu_g1500
-GRADE_ROUTE_GATES := tile:route_congestion:1 tile:route_congestion_repair:1 \
-  top:route_congestion:46 top:route_congestion_repair:32
-else ifneq ($(GRADE),)
+TILE_GRADE_SETTINGS += ROUTE_OVERFLOW_MOST=0 ROUTE_REPAIR_OVERFLOW_MOST=0
+TOP_GRADE_SETTINGS += ROUTE_OVERFLOW_MOST=40 ROUTE_REPAIR_OVERFLOW_MOST=22
+GRADE_ROUTE_GATES := tile:route_congestion:0 tile:route_congestion_repair:0 \
+  top:route_congestion:40 top:route_congestion_repair:22
+else
 $(error GRADE is empty (the released grade) or g1500, not $(GRADE))
 endif
