@@ -113,10 +113,86 @@ proc return_stray_repeaters {limit} {
   return [llength $moves]
 }
 
+# The stage's neighbouring units are matched to the mean clock arrival at the
+# unit's registers, which a rebuilt tree moves, and by different amounts at SS,
+# TT and FF. A grade gives the first levels of the routed tree, which every
+# register passes, another flavour, and puts delay buffers between the clk port
+# and the tree, chosen on the routed layout to hold that mean at all three
+# corners (runs/power-recovery.rst, "Mean clock arrival"). Returns the nets whose
+# wires must be routed again.
+proc clock_root_levels {levels} {
+  set found {}
+  set nets [list [[ord::get_db_block] findNet clk]]
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term getIoType] eq "INPUT" && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+          lappend found $inst
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {[llength $next] == 0} {
+      error "clock root: no buffer at level $level of the clk tree"
+    }
+    set nets $next
+  }
+  return $found
+}
+
+proc hold_clock_root {flavor levels cells} {
+  set block [ord::get_db_block]
+  set root_cells [clock_root_levels $levels]
+  foreach inst $root_cells {
+    set name [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] "_ASAP7_75t_$flavor"]
+    puts "clock root: [$inst getName] [[$inst getMaster] getName] -> $name"
+    $inst swapMaster [[ord::get_db] findMaster $name]
+  }
+  set box [[lindex $root_cells 0] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set held [hold_others]
+  set touched [list [$block findNet clk]]
+  set buffers {}
+  set index 0
+  foreach cell $cells {
+    set loads {}
+    foreach term [[$block findNet clk] getITerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        lappend loads [get_full_name [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]]
+      }
+    }
+    lappend buffers [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+      -buffer_name clock_root_delay$index -net_name clock_root_delay$index]
+    puts "clock root: $cell between clk and [llength $loads] loads"
+    incr index
+  }
+  detailed_placement
+  release $held
+  foreach buffer $buffers {
+    set_dont_touch $buffer
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clock_root_delay* [$inst getName]]} {
+      lappend touched [[$inst findITerm Y] getNet]
+    }
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # Port buffers, and the leaves of the APB clock behind its multiplexer: these
 # came out of the tree with 17 to 19 clock pins on some 120 um of wire each,
 # 93 ps of slew at the typical corner against a limit of 60.
 global_route -start_incremental
+set root_flavor [flow_setting CLOCK_ROOT_FLAVOR ""]
+if {$root_flavor ne ""} {
+  hold_clock_root $root_flavor [flow_setting CLOCK_ROOT_LEVELS 1] [flow_setting CLOCK_ROOT_DELAY ""]
+}
 buffer_bare_ports BUFx2_ASAP7_75t_R
 split_clock_leaves BUFx6f_ASAP7_75t_R [flow_setting CLOCK_LEAF_WIRE 80] [flow_setting CLOCK_LEAF_PINS 6]
 # A grade may move repeaters that the legalizer left far outside the fences back
@@ -131,6 +207,11 @@ detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter [flow_setting R
 # Hold at the fast corner came out within 2 ps after routing, and sign-off read the
 # tile's hold 1 ps worse than the flow did, so hold is repaired once more on
 # extracted wires with a small margin.
+# the port budgets follow the mean clock arrival, which the root may have moved
+if {$root_flavor ne ""} {
+  read_modes $constraints $tile_views
+  flow_hook ECO_CONSTRAINTS
+}
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
 global_route -start_incremental
 repair_timing -hold -hold_margin [flow_setting ECO_HOLD_MARGIN 4] {*}[flow_setting HOLD_REPAIR_OPTIONS ""]
