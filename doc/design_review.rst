@@ -1,7 +1,7 @@
 Nisida-RMU design review
 ========================
 
-*Nisida-RMU plan* was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. R1 to R11 were found in the first version of the plan, R12 to R15 in a second reading of the corrected one, R16 to R20 in a reading of the redesigned power grid before it was built, R21 by the testbench on the frozen RTL, and G1 to G4 in a reading of the plan of the 1,500 MHz speed grade (*Nisida-RMU plan*, section "Speed grades"). Each case below was confirmed, and *Nisida-RMU plan* and *Nisida-RMU interface* carry the fix. The last column names the testbench run or the flow and sign-off run that shows it.
+*Nisida-RMU plan* was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. R1 to R11 were found in the first version of the plan, R12 to R15 in a second reading of the corrected one, R16 to R20 in a reading of the redesigned power grid before it was built, R21 by the testbench on the frozen RTL, G1 to G4 in a reading of the plan of the 1,500 MHz speed grade (*Nisida-RMU plan*, section "Speed grades"), and P1 to P4 in a reading of the plan of release 1.2's power recovery (*Nisida-RMU plan*, section "Power"). Each case below was confirmed, and *Nisida-RMU plan* and *Nisida-RMU interface* carry the fix. The last column names the testbench run or the flow and sign-off run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -111,3 +111,19 @@ Nisida-RMU design review
      - minor
      - ``ROUTE_OVERFLOW_MOST`` and ``ROUTE_REPAIR_OVERFLOW_MOST`` of the grade (mk/grade.mk) stop the top's run at the released figures; the grade's top reached 40 and 22 with the APB logic kept in its fence.
      - the grade's global-route reports (route_congestion.rpt and route_congestion_repair.rpt of ``make GRADE=g1500 route``), and the overflow gate's planted report in ``make check``
+   * - P1. A rebuilt tree moves the mean clock arrival that the neighbouring units are matched to, and sign-off cannot see it, since it counts the port budgets from the new mean. The trees rebuilt around the new clock gates moved it by +45.4, +24.5 and +13.2 ps at 1,350 MHz and -6.9, -8.4 and -9.7 ps at 1,500 MHz (SS, TT, FF).
+     - serious
+     - The project's clock metrics hold sign-off's mean within 2.5 ps of release 1.1's at each corner (scripts/metrics/mean_arrival.py, which fails on a planted 3 ps offset), and the top's ECO stage changes the flavour of the tree's first levels and adds delay buffers at its root, by grade (runs/power-recovery.rst, "Mean clock arrival").
+     - ``make metrics`` (metrics-arrival) on each grade's sign-off run; at HEAD, runs rmu1350_fin and rmu1500_fin of runs/power-recovery.rst, the release run still to come
+   * - P2. A goal of 67.8 mW at 1,500 MHz accepts less than 10% of 75.3 mW, and a power figure that is only shown fails nothing.
+     - minor
+     - Both tops' configurations hold a ``[[goal]]`` on ``power_mw``, at most 58.0 and 67.7 mW, which sign-off judges.
+     - the goals check of both tops' whole sign-off runs (at HEAD, the power runs of runs/power-recovery.rst, "Measured")
+   * - P3. A container enable that also holds the old container open for a cycle after a select write is redundant, since that cycle's data is never read, and leaves a mutant that no test can see.
+     - minor
+     - The enable is exactly the decode of the current selects, which the one-hot selects take at the same edge.
+     - the locked testbench's select writes in mid-traffic, and the gating test (``make check-gating``), which fails on an enable taken from the registered selects
+   * - P4. Threshold choice and placement have little to recover here: leakage is 0.15% and 0.4% of the power, and the tiles' compare and key fan-out have no lever that keeps the function. Each lever therefore needs its expected saving before its run.
+     - minor
+     - Each lever's saving was estimated from the split of release 1.1's power before its run, and measured after.
+     - the lever table of runs/power-recovery.rst

@@ -234,6 +234,21 @@ y / x (um)   36.08   86.08   136.08  186.08  236.08
 36.08        VDD     VSS     VDD     VSS     VDD
 ===========  ======  ======  ======  ======  ======
 
+Power at TT on the peak workload, by sign-off's power check (``power_mw``), with the tiles at their own run's figure:
+
+=====================================  ===========  ===========  ===========  ===========
+Figure                                 1,350 MHz,   1,350 MHz,   1,500 MHz,   1,500 MHz,
+                                       release 1.1  release 1.2  release 1.1  release 1.2
+                                                    layouts                   layouts
+=====================================  ===========  ===========  ===========  ===========
+one tile                               5.178 mW     5.018 mW     6.269 mW     6.029 mW
+top's own cells                        23.11 mW     15.61 mW     25.19 mW     17.46 mW
+unit                                   64.5 mW      55.75 mW     75.3 mW      65.69 mW
+energy per lookup                      47.8 pJ      41.3 pJ      50.2 pJ      43.8 pJ
+=====================================  ===========  ===========  ===========  ===========
+
+The release 1.2 figures are those of the layouts of commit 1926a9d (runs/power-recovery.rst, "Measured"), before the change at the clock root that holds the mean clock arrival, which adds one and two buffers and changes the flavour of six and three clock cells. The goals of release 1.2 are at most 58.0 and 67.7 mW. Energy per lookup is the unit's power over one lookup a cycle. Power at a lighter workload falls with the header's toggle rate and with the number of containers that the key selects name, since the S1 registers of other containers are gated.
+
 The top's grid stage writes the bump map to ``bumps.csv`` in the top's build folder, and a copy is kept in views as ``rmu/rmu_bumps.csv``, one bump a line under the header ``net,x_um,y_um,pad_um``: the net, the centre of the bump in um from the die's lower-left corner and the side of its pad in um. ``make bump-map`` draws it as ``bumps.png`` beside it, with the die outline, the tile outlines in grey, VDD pads in red and VSS pads in blue.
 
 M8 and M9 carry power alone over the whole core. ``VDD`` and ``VSS`` are pins on M9 in the top's LEF view. Straps of both nets pass under each pad, three of each, and the connection from a pad down to M9 must land only on the three straps of the pad's net. The block draws no Pad layer. The pad, its V9 arrays and the Pad layer's density (at least 20% over 100 um windows in the kit's LEF, where a 16 um pad at a 50 um pitch covers 10.2%) belong to the package design. The block's IR runs feed each rail along the full length of its three straps under the pad, which is the model for a square pad landing on them. The widths, pitches and offsets of each layer of both grids, and the via arrays between them, are given in *Nisida-RMU plan*, section "Power grid".

@@ -37,6 +37,10 @@ ci-4                   0932bca    CI            n/a       n/a     n/a         n/
 signoff-grades-1       9f4a6ec    release       +11.5     0       +2.6        40 / 22    0 (deck)    four levels PASS
 views-2                19e3765    views         n/a       n/a     n/a         n/a        n/a         12 of 12 Liberty views pass
 ci-5                   dc35fd4    CI            n/a       n/a     n/a         n/a        n/a         2,067 s, pass, both grades
+power-split-1          37b5c1d    power         n/a       n/a     n/a         n/a        n/a         release 1.1: 64.54 / 75.35 mW
+power-gated-1          1926a9d    power         n/a       n/a     n/a         n/a        n/a         55.75 / 65.69 mW
+rmu1350_fin            2ca547b    clocks        +47.9     0       +2.1        38 / 32    not run     mean FF +2.51 ps, open
+rmu1500_fin            2ca547b    clocks        +9.7      0       +4.0        9 / 6      not run     mean within 1.5 ps
 =====================  =========  ============  ========  ======  ==========  =========  ==========  ====================
 
-Records: sizing.rst (first synthesis and ``ENTRIES``), place.rst (placement of both levels), route.rst (clock trees, routing and GDS), power.rst (the top's static drop and the grid redesign), signoff.rst (sign-off runs), closure.rst (each class of miss and the project's own checks on the closing layouts), ci.rst (CI's wall time), release-1.0.rst and release-1.0.1.rst (the releases), release-1.1.rst (release 1.1 of both grades, and its first attempt), grade-1500.rst (the 1,500 MHz grade: its gap, closure by class, global-route gate and own checks), views.rst (the hand-off views of release 1.0.1, and the pulse widths and leakage added after release 1.1). runs/signoff.csv holds the figures that signoff-tile-2, signoff-top-2, signoff-tile-g1500-1 and signoff-top-g1500-1 recorded. The overflow of signoff-top-g1500-1 is global routing's tracks over capacity before and after its repairs. The route-2 rows are the flow's own final reports, the sign-off rows sign-off's figures. The flat-shift-1 row gives flat setup at SS in ``shift``, the worse of the two grades (the grade's is +527.6 ps). The release-1.1 and signoff-grades-1 rows give the worst of their four levels: setup at the grade's top, hold at the released grade's top, and the grade top's overflow; signoff-grades-1 is the release's command again at commit 9f4a6ec (runs/release-1.1.rst).
+Records: sizing.rst (first synthesis and ``ENTRIES``), place.rst (placement of both levels), route.rst (clock trees, routing and GDS), power.rst (the top's static drop and the grid redesign), signoff.rst (sign-off runs), closure.rst (each class of miss and the project's own checks on the closing layouts), ci.rst (CI's wall time), release-1.0.rst and release-1.0.1.rst (the releases), release-1.1.rst (release 1.1 of both grades, and its first attempt), grade-1500.rst (the 1,500 MHz grade: its gap, closure by class, global-route gate and own checks), views.rst (the hand-off views of release 1.0.1, and the pulse widths and leakage added after release 1.1), power-recovery.rst (release 1.2: the split of release 1.1's power, the levers, and the mean clock arrival of the rebuilt trees). runs/signoff.csv holds the figures that signoff-tile-2, signoff-top-2, signoff-tile-g1500-1 and signoff-top-g1500-1 recorded. The overflow of signoff-top-g1500-1 is global routing's tracks over capacity before and after its repairs. The route-2 rows are the flow's own final reports, the sign-off rows sign-off's figures. The flat-shift-1 row gives flat setup at SS in ``shift``, the worse of the two grades (the grade's is +527.6 ps). The release-1.1 and signoff-grades-1 rows give the worst of their four levels: setup at the grade's top, hold at the released grade's top, and the grade top's overflow; signoff-grades-1 is the release's command again at commit 9f4a6ec (runs/release-1.1.rst).

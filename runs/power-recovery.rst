@@ -66,15 +66,15 @@ total                                               5.178              6.269
 
 By kind, in mW (the level's own cells):
 
-==========================  ==========  ==========  ==========  ==========
-Kind                        Top, 1,350  Top, 1,500  Tile, 1,350 Tile, 1,500
-==========================  ==========  ==========  ==========  ==========
-clock network               2.761       2.944       0.629       0.761
-register internal           6.835       7.148       0.769       0.908
-combinational internal      3.898       4.147       1.601       2.127
-net switching               9.607       10.934      2.169       2.436
-leakage                     0.009       0.022       0.011       0.037
-==========================  ==========  ==========  ==========  ==========
+==========================  ===========  ===========  ===========  ===========
+Kind                        Top, 1,350   Top, 1,500   Tile, 1,350  Tile, 1,500
+==========================  ===========  ===========  ===========  ===========
+clock network               2.761        2.944        0.629        0.761
+register internal           6.835        7.148        0.769        0.908
+combinational internal      3.898        4.147        1.601        2.127
+net switching               9.607        10.934       2.169        2.436
+leakage                     0.009        0.022        0.011        0.037
+==========================  ===========  ===========  ===========  ===========
 
 Compare and key fan-out are 68% of a tile and follow from a new key every cycle against 36 valid entries. They have no lever that keeps the function. The top's own 23.1 and 25.2 mW hold the levers: the S1 containers and their wires, and the registers that change only on writes.
 
@@ -83,16 +83,88 @@ Levers
 
 Each lever's expected saving was worked out from the split before its run. In the workload about 13 of the 32 containers are named by a select (the one-hot select registers' activity: 13 containers have a select high for more than 96% of the window, the other 19 for less than 3%), so 59% of the containers are unused.
 
-==============================================  ======================================================================  =================  =================  ==========
-Lever                                           Expected saving, from the split                                         1,350 MHz          1,500 MHz          Measured
-==============================================  ======================================================================  =================  =================  ==========
-S1 container gating                             59% of the S1 registers and of their wires to the crossbar, half the    6.2 mW             7.0 mW             pending
-                                                and-or's internal power on those inputs, a fifth of the top's clock
-                                                tree, less 32 clock gates
-write-enabled clock gates                       the one-hot selects, the configuration's own registers, the priority    2.3 mW             2.5 mW             pending
-                                                compares, the address and data of the ``cfg_`` stages and of each
-                                                tile's pins, and the clock tree below them, less 31 clock gates
-layout: power-aware repair, smaller clock tree  not estimated; held back unless the two levers above fall short         \-                 \-                 not run
-==============================================  ======================================================================  =================  =================  ==========
+=============================================  ==================================================  ==============  ==============  ==============  ==============
+Lever                                          Expected from the split                             Expected,       Measured,       Expected,       Measured,
+                                                                                                   1,350 MHz       1,350 MHz       1,500 MHz       1,500 MHz
+=============================================  ==================================================  ==============  ==============  ==============  ==============
+S1 container gating                            59% of the S1 registers and their wires to the      6.2 mW          5.0 mW          7.0 mW          6.4 mW
+                                               crossbar, half the and-or's internal power on
+                                               those inputs, a fifth of the clock tree
+write-enabled clock gates                      the one-hot selects, the configuration's own        2.3 mW          2.1 mW          2.5 mW          2.3 mW
+                                               registers, the priority compares, the address
+                                               and data of the ``cfg_`` stages and tile pins
+clock tree of both levers together             (in the rows above)                                 \-              0.6 mW          \-              0.6 mW
+rest of the layout, rebuilt                    not estimated                                       \-              1.0 mW          \-              0.4 mW
+layout: power-aware repair, smaller tree       not estimated; not run, since the two RTL levers    \-              not run         \-              not run
+                                               met the goals
+total                                                                                              8.5 mW          8.78 mW         9.5 mW          9.65 mW
+=============================================  ==================================================  ==============  ==============  ==============  ==============
 
-The two RTL levers together are expected to bring the unit to about 56.0 mW at 1,350 MHz and 65.9 mW at 1,500 MHz.
+The two RTL levers together were expected to bring the unit to about 56.0 mW at 1,350 MHz and 65.9 mW at 1,500 MHz.
+
+Measured
+--------
+
+The RTL of commit 11a696a was laid out by the same scripts with the layout settings of commit 1926a9d, and sign-off's power check was run on each level (``--only power``, build/split/tile1350_new, rmu1350_new, tile1500_new and rmu1500_new), with its own activity of the same workload. The unit draws 55.75 mW at 1,350 MHz (64.54 in release 1.1, 13.6% less) and 65.69 mW at 1,500 MHz (75.35, 12.8% less). The tile draws 5.018 and 6.029 mW and the top's own cells 15.61 and 17.46 mW. The measured savings above are the split's units before and after: the S1 registers and their wires to the crossbar for the first lever, and the selects, configuration, ``cfg_`` stages, merge and the tiles' ``cfg_`` registers for the second. The rest comes from the rebuilt layouts, in which the header input wires lost 0.59 mW at 1,350 MHz and gained 0.38 mW at 1,500 MHz, the key wires to the tiles gained 0.29 and 0.34 mW, and each tile's S3 fan-out and encode lost up to 0.1 mW. Toggle rates of the header, S2 and S3 key nets are unchanged (0.497, 0.495 and 0.492 a cycle at 1,350 MHz).
+
+=================================  ===========  ===========  ===========  ===========
+Unit, mW                           1,350 MHz,   1,350 MHz,   1,500 MHz,   1,500 MHz,
+                                   1.1          now          1.1          now
+=================================  ===========  ===========  ===========  ===========
+eight tiles                        41.426       40.145       50.152       48.232
+header wires, S1 to crossbar       6.061        2.740        7.132        2.610
+S1 header registers                3.359        1.624        3.521        1.624
+clock tree                         2.892        2.291        3.106        2.522
+header wires, ports to S1          2.751        2.159        2.913        3.295
+key wires to the tiles             1.673        1.965        1.782        2.120
+S2 key registers                   1.567        1.521        1.678        1.698
+crossbar and-or                    1.313        1.331        1.370        1.415
+crossbar one-hot select registers  1.002        0.003        0.949        0.006
+``cfg_`` bus stages                0.558        0.297        0.616        0.327
+configuration                      0.411        0.222        0.453        0.243
+column and final merge             0.548        0.446        0.617        0.472
+tile ``cfg_`` registers (one)      0.091        0.018        0.104        0.020
+unit                               64.535       55.751       75.346       65.694
+=================================  ===========  ===========  ===========  ===========
+
+Mean clock arrival
+------------------
+
+The rebuilt trees moved the mean clock arrival at the top's registers, which sign-off reports as ``clock_arrival_clk_func_*`` and which the neighbouring units are matched to. With the 55 new clock gates the tree builder balanced the gated branches against the rest and built other trunks. On the layouts above sign-off measured:
+
+======================  ===========================  ===========================
+Corner                  1,350 MHz, 1.1 and rebuilt   1,500 MHz, 1.1 and rebuilt
+======================  ===========================  ===========================
+SS                      376.4, 421.8 ps (+45.4)      398.2, 391.3 ps (-6.9)
+TT                      262.7, 287.2 ps (+24.5)      280.6, 272.2 ps (-8.4)
+FF                      198.9, 212.1 ps (+13.2)      214.9, 205.3 ps (-9.7)
+======================  ===========================  ===========================
+
+The 1,500 MHz tree came out early by more at FF than at SS. A delay at the root adds about half as much at FF as at SS, so no delay alone restores all three corners. A change of threshold flavour on the first levels of the tree, which every register passes, removes delay at about a third of the SS figure at FF. The two together give a shift of any shape within that range. The candidates were timed with OpenSTA on the routed layouts and sign-off's SPEF of each corner, by changing the cells in the session and taking the mean of the early and late arrival over the top's registers, which follows sign-off's figure to within 0.7 ps of a constant:
+
+=========================================================  ======================  ======================
+Change at the root of the tree, first choice                Shift at SS, TT, FF     Needed
+=========================================================  ======================  ======================
+1,350 MHz: levels 0 to 3 in SLVT, one BUFx3 SLVT            -46.8, -25.1, -12.9     -45.4, -24.5, -13.2
+1,500 MHz: levels 0 to 2 in LVT, BUFx3 and BUFx4 SLVT       +7.0, +9.2, +10.0       +6.9, +8.4, +9.7
+=========================================================  ======================  ======================
+
+Built in the ECO stage, the first choice left sign-off's mean +0.59, +1.64 and +2.64 ps from release 1.1's at 1,350 MHz and +4.80, +4.84 and +4.05 ps at 1,500 MHz (runs build/split/rmu1350_clk and rmu1500_clk, ``--only parasitics,clocks``). The buffers' placement and wires, which the session left out, added 3 to 4 ps. A second set of sessions on those layouts and their SPEF changed only the delay buffers' sizes, which needs no other change to the layout: one BUFx6f SLVT at 1,350 MHz (-1.34, -0.92 and -0.49 ps), and BUFx5 SLVT beside the tree with BUFx3 SLVT before it at 1,500 MHz (-4.93, -3.50 and -2.76 ps). These are the settings in mk/grade.mk (commit 2ca547b). scripts/metrics/clock_root.tcl times such a change on a routed layout.
+
+Sign-off on the layouts with these settings (runs build/split/rmu1350_fin and rmu1500_fin, ``--only parasitics,slack,clocks``):
+
+=======================  ==============================  ==============================
+Figure                   1,350 MHz                       1,500 MHz
+=======================  ==============================  ==============================
+mean arrival, SS         376.22 ps (-0.18)               398.06 ps (-0.14)
+mean arrival, TT         263.84 ps (+1.14)               282.04 ps (+1.44)
+mean arrival, FF         201.41 ps (+2.51), missed       216.31 ps (+1.41)
+setup, worst             +47.9 ps                        +9.7 ps
+hold, worst              +2.1 ps                         +4.0 ps
+clock skew, port skew    71.9 ps, 44.8 ps                60.7 ps, 35.6 ps
+slack and clocks checks  PASS                            PASS
+=======================  ==============================  ==============================
+
+The 1,350 MHz mean at FF lies 0.01 ps beyond the 2.5 ps allowed, and that item is open. The delay buffer's size was the last change tried: on this layout every other size from BUFx8 to BUFx16f SLVT moves the mean later at all three corners (+1.8 to +4.4 ps at FF), so the next change must take delay off the tree's first levels at FF more than at SS. The power of these layouts was not measured again; the change adds one and two buffers at the root and changes the flavour of six and three clock cells, against 2.2 and 2.0 mW of margin to the goals.
+
+Each grade's change is a layout setting of its own (mk/grade.mk), applied by the top's ECO stage to the routed layout on which it was chosen (flow/top/eco.tcl), ahead of the stage's own repairs. Applied instead at the clock tree stage, before placement repairs and routing, the same change at 1,350 MHz left the top's global routing 67 tracks over capacity (at most 46), because every later repair then came out differently. Every register and tile pin moves by the same amount, so slack, skew and the port budgets, which count from the mean, do not change with it.
