@@ -37,6 +37,7 @@ ci-4                   0932bca    CI            n/a       n/a     n/a         n/
 signoff-grades-1       9f4a6ec    release       +11.5     0       +2.6        40 / 22    0 (deck)    four levels PASS
 views-2                19e3765    views         n/a       n/a     n/a         n/a        n/a         12 of 12 Liberty views pass
 ci-5                   dc35fd4    CI            n/a       n/a     n/a         n/a        n/a         2,067 s, pass, both grades
+ci-6                   2dcf9c0    CI            n/a       n/a     n/a         n/a        n/a         1,487 s, pass, both grades
 power-split-1          37b5c1d    power         n/a       n/a     n/a         n/a        n/a         release 1.1: 64.54 / 75.35 mW
 power-gated-1          1926a9d    power         n/a       n/a     n/a         n/a        n/a         55.75 / 65.69 mW
 rmu1350_fin            2ca547b    clocks        +47.9     0       +2.1        38 / 32    not run     mean FF +2.51 ps, open

@@ -35,3 +35,5 @@ From commit 60c580f, ``make check`` also lays out grade g1500 through detailed r
 Run ci-4, at commit 0932bca (release 1.1's layouts of both grades), ran ``.ci/run`` on a fresh clone with an empty build folder (a real folder inside the clone), started with an empty environment but for PATH, FLOW_HOME and PDK_ROOT, while no other run used the machine. It took 1,445 s (24:05) at 2.6 GB of memory at most, and exited 0. The grade's tile was routed after 3:20 and its top after 10:26, the released grade's tile after 10:45 and its top after 16:02 (from the files' dates); the routed checks of all four levels, both grades' floorplan checks, the early sign-offs and the scan shift and reset simulations passed, each planted fault caught. The final DEF of both tops equal release 1.1's (MD5). The clone stood beside the locked limits, so sign-off's lock check ran and passed, where a CI runner without them skips it.
 
 Run ci-5, at commit dc35fd4 (the views' pulse widths and leakage, and the whole-grid write), ran ``.ci/run`` on a fresh clone with build/ a link to an empty folder under /var/cache, started with an empty environment but for PATH, FLOW_HOME and PDK_ROOT. It took 2,067 s (34:27) at 2.6 GB of memory at most, and exited 0. For its first two minutes or so, one OpenSTA session of a view test ran beside it; otherwise the machine was idle, and why it took 622 s longer than ci-4 was not traced. The grade's tile was routed after 4:27 and its top after 13:40, the released grade's tile after 13:48 and its top after 21:56 (from the files' dates); the routed checks of all four levels, both grades' floorplan checks, the early sign-offs and the scan shift and reset simulations passed, each planted fault caught. The final DEF of all four levels equal release 1.1's (MD5).
+
+Run ci-6, at commit 2dcf9c0 (release 1.2's clock gates, tile outline, route gates and clock root ECO), ran ``.ci/run`` on a fresh clone with build/ a link to an empty folder under /var/cache. It took 1,487 s and exited 0. The gating test passed and caught its planted fault, equivalence proved both final netlists against the new RTL, and the final DEFs of all four levels had the development build's MD5s (af18b375caad, ead4f20061ba, 4007f85b1175 and 5d1fedec3aab).
