@@ -23,9 +23,11 @@ ifeq ($(GRADE),)
 TILE_GRADE_SETTINGS += ROUTE_OVERFLOW_MOST=1 ROUTE_REPAIR_OVERFLOW_MOST=1
 TOP_GRADE_SETTINGS += ROUTE_OVERFLOW_MOST=46 ROUTE_REPAIR_OVERFLOW_MOST=32
 # the mean clock arrival of release 1.1 (376.4, 262.7 and 198.9 ps at SS, TT and
-# FF): the tree's first four levels in SLVT and one delay buffer at its root
-# in the ECO stage (runs/power-recovery.rst, "Mean clock arrival")
-TOP_GRADE_SETTINGS += CLOCK_ROOT_FLAVOR=SL CLOCK_ROOT_LEVELS=4 CLOCK_ROOT_DELAY=BUFx6f_ASAP7_75t_SL
+# FF): the tree's first four levels in SLVT, its first inverter at size 5 and
+# one delay buffer at its root in the ECO stage (runs/power-recovery.rst, "Mean
+# clock arrival")
+TOP_GRADE_SETTINGS += CLOCK_ROOT_FLAVOR=SL CLOCK_ROOT_LEVELS=4 CLOCK_ROOT_DELAY=BUFx6f_ASAP7_75t_SL \
+  CLOCK_ROOT_FIRST=INVx5_ASAP7_75t_SL
 GRADE_ROUTE_GATES := tile:route_congestion:1 tile:route_congestion_repair:1 \
   top:route_congestion:46 top:route_congestion_repair:32
 else ifeq ($(GRADE),g1500)

@@ -116,9 +116,9 @@ proc return_stray_repeaters {limit} {
 # The stage's neighbouring units are matched to the mean clock arrival at the
 # unit's registers, which a rebuilt tree moves, and by different amounts at SS,
 # TT and FF. A grade gives the first levels of the routed tree, which every
-# register passes, another flavour, and puts delay buffers between the clk port
-# and the tree, chosen on the routed layout to hold that mean at all three
-# corners (runs/power-recovery.rst, "Mean clock arrival"). Returns the nets whose
+# register passes, another flavour, may give the tree's first cell another
+# size, and puts delay buffers between the clk port and the tree, chosen on the
+# routed layout to hold that mean at all three corners (runs/power-recovery.rst, "Mean clock arrival"). Returns the nets whose
 # wires must be routed again.
 proc clock_root_levels {levels} {
   set found {}
@@ -142,7 +142,7 @@ proc clock_root_levels {levels} {
   return $found
 }
 
-proc hold_clock_root {flavor levels cells} {
+proc hold_clock_root {flavor levels cells first} {
   set block [ord::get_db_block]
   set root_cells [clock_root_levels $levels]
   foreach inst $root_cells {
@@ -150,10 +150,27 @@ proc hold_clock_root {flavor levels cells} {
     puts "clock root: [$inst getName] [[$inst getMaster] getName] -> $name"
     $inst swapMaster [[ord::get_db] findMaster $name]
   }
-  set box [[lindex $root_cells 0] getBBox]
+  set root [lindex $root_cells 0]
+  set box [$root getBBox]
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-  set held [hold_others]
   set touched [list [$block findNet clk]]
+  # another size for the tree's first cell, of the same kind (inverter or
+  # buffer); it may then overlap its neighbours, so it is legalized with the
+  # delay buffers and its output is routed again
+  if {$first ne ""} {
+    set master [[ord::get_db] findMaster $first]
+    regexp {^[A-Z]+} [[$root getMaster] getName] kind
+    if {$master eq "NULL" || ![string match ${kind}x* $first]} {
+      error "clock root: $first is no $kind cell of the kit"
+    }
+    puts "clock root: [$root getName] [[$root getMaster] getName] -> $first"
+    $root swapMaster $master
+    lappend touched [[$root findITerm Y] getNet]
+  }
+  set held [hold_others]
+  if {$first ne ""} {
+    $root setPlacementStatus PLACED
+  }
   set buffers {}
   set index 0
   foreach cell $cells {
@@ -191,7 +208,8 @@ proc hold_clock_root {flavor levels cells} {
 global_route -start_incremental
 set root_flavor [flow_setting CLOCK_ROOT_FLAVOR ""]
 if {$root_flavor ne ""} {
-  hold_clock_root $root_flavor [flow_setting CLOCK_ROOT_LEVELS 1] [flow_setting CLOCK_ROOT_DELAY ""]
+  hold_clock_root $root_flavor [flow_setting CLOCK_ROOT_LEVELS 1] [flow_setting CLOCK_ROOT_DELAY ""] \
+    [flow_setting CLOCK_ROOT_FIRST ""]
 }
 buffer_bare_ports BUFx2_ASAP7_75t_R
 split_clock_leaves BUFx6f_ASAP7_75t_R [flow_setting CLOCK_LEAF_WIRE 80] [flow_setting CLOCK_LEAF_PINS 6]
