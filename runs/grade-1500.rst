@@ -101,12 +101,21 @@ APB, ``pclk`` to       +176.8       +233.6      361.4   37.8    5       5/0/0   
 ``clk``
 APB, ``clk`` to        +179.5       +227.1      379.8   36.8    7       3/3/1     none
 ``pclk``
+configuration read,    +53.5        +72.7       491.3   25.5    10      3/5/2     +93.5
+release 1.2 layouts
 =====================  ===========  ==========  ======  ======  ======  ========  ==========
+
+The last row is timed on release 1.2's layouts (the RTL of commit 11a696a, both grades' layouts of commit 22b10be), by the same script with the class ``config_read`` added (``u_config.address*`` to ``u_config.response_rdata*``), flat with each level's sign-off parasitics from ``make views`` (build/signoff/rmu.parasitics and rmu_tile.parasitics for the released grade, rmu_g1500.parasitics and rmu_tile_g1500.parasitics for the grade), as::
+
+  METRICS_BUILD=build RMU_GRADE=g1500 METRICS_LEVEL=flat METRICS_CORNER=SS METRICS_MODE=func \
+    METRICS_OUTPUT=build/scratch/gap12/flat_SS_func_released.txt sta -no_splash -exit scripts/metrics/grade_gap.tcl
+
+and for the grade with ``METRICS_BUILD=build/g1500`` and the four ``METRICS_*_SPEF`` and ``METRICS_*_SPEF_RECORD`` settings naming its parasitics, at SS and FF. The released grade's release 1.2 layout times the path at +53.5 ps at 666.6 ps (``u_config.address[2]`` to ``u_config.response_rdata[4]``, 9 RVT cells and 1 SLVT of 10 stages), where release 1.0.1's layout gave -6.9 ps to ``response_rdata[0]``; the grade's layout at +72.7 ps (``u_config.address[4]`` to ``response_rdata[2]``), with hold at FF +93.5 ps. The released grade's release 1.2 layout, timed at 666.6 ps, misses elsewhere (worst -29.5 ps at 225 endpoints), as release 1.0.1's did; it is signed off at 740.7 ps.
 
 The unit's worst setup endpoint flat is +25.0 ps, ``scan_in[1]`` to ``u_tile0/s3_valid`` under the header's 297 ps budget in ``func``, and no endpoint fails; the worst hold is +6.0 ps. The levers by class, as the repairs applied them:
 
 - tile compare (-36.5 ps released): threshold voltage and sizing on the compare cone. Its worst path now has 10 SLVT cells of 16 stages; SLVT is 14.7% of the tile's cells, against 2.7% in the released grade and the 32% cap. Its wire stays at 2.2 ps, so placement was not its lever.
-- final merge (-4.0 ps): sizing and lower thresholds on its cone, 3 LVT and 1 SLVT cell of 8 stages; the top's own logic is 5.7% SLVT. The top's configuration read path (-6.9 ps released) belongs to no class and was not traced on its own here; no endpoint of the unit fails.
+- final merge (-4.0 ps): sizing and lower thresholds on its cone, 3 LVT and 1 SLVT cell of 8 stages; the top's own logic is 5.7% SLVT. The top's configuration read path (-6.9 ps released) belonged to no class and was not traced on its own on release 1.1's layouts; its row, on release 1.2's layouts, is the last of the table. No endpoint of the unit fails.
 - crossbar (+9.1 ps) and header inputs (+15.5 ps): the crossbar path has 2 LVT cells of 8 and the header input path is all RVT, so neither needed more than the repairs' sizing; the header registers stay in the strip's fence beside their pins, and the header inputs' hold at FF stays at +12.2 ps with the 8 ps uncertainty.
 - outputs: the result and ``hdr_ready`` registers are clocked within 16.8 ps of the mean arrival at SS (sign-off's port skew, at most 33.3 ps), so the 311.6 ps left inside the block is met with 121.5 ps to spare; the clock tree was not skewed on purpose.
 - the lock-up latches and the APB crossings were not levers: they lose only what the shorter period takes from them.

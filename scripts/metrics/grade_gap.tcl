@@ -164,6 +164,8 @@ if {$level ne "tile"} {
     # in func the scan_out ports also take paths from pclk, so the crossings are timed to registers
     class_path apb_to_core -from [get_clocks pclk] -to [all_registers -clock clk -data_pins]
     class_path core_to_apb -from [get_clocks clk] -to [all_registers -clock pclk -data_pins]
+    # the configuration's read path, from its registered address to the read data
+    class_path config_read -from [get_cells u_config.address*] -to [get_cells u_config.response_rdata*]
   }
   class_path lockup_in -to [get_cells scan_lockup*]
   class_path lockup_out -from [get_cells scan_lockup*]
