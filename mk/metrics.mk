@@ -180,3 +180,21 @@ bump-map: $(TOP_BUILD)/bumps.png
 $(TOP_BUILD)/bumps.png: scripts/bump_map.py tests/bump_map_faults.sh tests/cases/bumps_broken_line.csv $(TOP_BUILD)/grid.odb
 	sh tests/bump_map_faults.sh $(TOP_BUILD)/grid.def $(TILE_LEF)
 	python3 scripts/bump_map.py $(TOP_BUILD)/bumps.csv --def $(TOP_BUILD)/grid.def --lef $(TILE_LEF) --output $@
+
+# windows that sign-off's drc drew at the top, in its whole run and in the runs of
+# other seeds (signoff run --only drc --seed N --out $(BUILD)/signoff/NAME.drc-seedN),
+# with the markers each judged. The planted fault gives a run's notes one window
+# more than it streamed.
+DRC_WINDOW_GRID ?= 28
+DRC_WINDOW_RUNS ?= $(BUILD)/signoff/$(TOP_NAME) $(sort $(wildcard $(BUILD)/signoff/$(TOP_NAME).drc-seed*))
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+.PHONY: metrics-drc-windows
+metrics-drc-windows:
+	@mkdir -p $(METRICS)/moved_windows
+	$(KLAYOUT_PYTHON) scripts/metrics/drc_windows.py --grid $(DRC_WINDOW_GRID) $(DRC_WINDOW_RUNS) > $(METRICS)/drc_windows.txt \
+	  || { cat $(METRICS)/drc_windows.txt; exit 1; }
+	grep -v "^  window" $(METRICS)/drc_windows.txt
+	sed -E 's/on ([0-9]+) of the die/on 1\1 of the die/' $(firstword $(DRC_WINDOW_RUNS))/report.json > $(METRICS)/moved_windows/report.json
+	@grep -q 'on 1[0-9]* of the die' $(METRICS)/moved_windows/report.json || { echo "fault not planted: drc windows"; exit 1; }
+	ln -sfn $(abspath $(firstword $(DRC_WINDOW_RUNS)))/drc $(METRICS)/moved_windows/drc
+	$(call expect_fail,drc_windows,$(KLAYOUT_PYTHON) scripts/metrics/drc_windows.py --grid $(DRC_WINDOW_GRID) $(METRICS)/moved_windows)
