@@ -2,13 +2,12 @@
 
 Sign-off's drc runs the deck on a sample of the die's windows (a 28 x 28 grid
 at the top) and names none of them in its report. Each window is streamed as
-drc/windowN.gds, the cells and wires of the window and a halo around it,
-flattened. Most layers are cut at or near the window's edges, so the window
-is taken as the grid cell under the median centre of the layers whose extent
-is under two windows; rails, straps and the die's outline run beyond it and
-are left out. A window at the core's edge, where the halo holds no cells,
-lies off centre, so this can misplace such a window by one column or row;
-the cells' outline extent is printed beside each window for that reason.
+drc/windowN.gds, the cells and wires of the window and a halo of about
+0.6 um around it, flattened. Cells and the wires of M1 and M2 are kept whole
+and reach further, but the shapes of the vias V2 to V8 are cut at the
+halo's edge, so the window is the one grid cell whose window, widened by
+0.8 um, holds all of them; a file where no cell or more than one does fails.
+The cells' outline extent (layer 100/0) is printed beside each window.
 
     drc_windows.py --grid 28 OUT [OUT ...]
 
@@ -23,12 +22,15 @@ import glob
 import json
 import os
 import re
-import statistics
 import sys
 
 import klayout.db as db
 
 OUTLINE_LAYER = (100, 0)
+# the kit's GDS layers of V2 to V8, which the window's stream cuts at its edges
+VIA_LAYERS = (25, 35, 45, 55, 65, 75, 85)
+# the halo beyond the window's edge that the stream keeps, with some room (um)
+HALO = 0.8
 
 
 def fail(text):
@@ -37,29 +39,28 @@ def fail(text):
 
 
 def window_index(path, die, grid):
-    """The window's column and row: the median centre of the layers that the
-    window cuts (extent under two windows), and the cells' outline extent."""
+    """The window's column and row: the one grid cell whose window, widened by
+    the halo, holds every via shape of V2 to V8 in the file."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
     pitch = die / grid
-    xs, ys = [], []
-    for index in layout.layer_indexes():
-        layer = top.dbbox_per_layer(index)
-        if not layer.empty() and layer.width() < 2 * pitch and layer.height() < 2 * pitch:
-            xs.append(layer.center().x)
-            ys.append(layer.center().y)
-    if len(xs) < 5:
-        fail(f"{path}: {len(xs)} layers within two windows, too few to place the window")
-    x = statistics.median(xs)
-    y = statistics.median(ys)
-    column, row = int(x // pitch), int(y // pitch)
-    if not (0 <= column < grid and 0 <= row < grid):
-        fail(f"{path}: centre ({x:.3f}, {y:.3f}) lies off the {grid} x {grid} grid")
+    extent = db.DBox()
+    for number in VIA_LAYERS:
+        index = layout.find_layer(number, 0)
+        if index is not None:
+            extent += top.dbbox_per_layer(index)
+    if extent.empty():
+        fail(f"{path}: no via shapes on GDS layers {VIA_LAYERS}")
+    place = []
+    for low, high in ((extent.left, extent.right), (extent.bottom, extent.top)):
+        cells = [cell for cell in range(grid) if cell * pitch - HALO <= low and high <= (cell + 1) * pitch + HALO]
+        if len(cells) != 1:
+            fail(f"{path}: via shapes {extent} fit {len(cells)} windows of the {grid} x {grid} grid, not one")
+        place.append(cells[0])
     outline = layout.find_layer(*OUTLINE_LAYER)
-    if outline is None or top.dbbox_per_layer(outline).empty():
-        fail(f"{path}: no cell outline layer {OUTLINE_LAYER[0]}/{OUTLINE_LAYER[1]}")
-    return column, row, top.dbbox_per_layer(outline)
+    box = top.dbbox_per_layer(outline) if outline is not None else db.DBox()
+    return place[0], place[1], box
 
 
 def main():
