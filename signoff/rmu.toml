@@ -65,10 +65,10 @@ reason = "four-phase request and acknowledge, and core_ready into the APB domain
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb.request_wdata"]
+from = ["u_apb.*"]
 to = ["scan_out*"]
 modes = ["func"]
-reason = "the APB segment's last flop drives scan_out[0], which carries shift data only and is not read in functional mode"
+reason = "the APB segment's last flop drives scan_out[0], which carries shift data only and is not read in functional mode; which APB register ends the segment follows the scan stitch by location (u_apb.request_wdata in release 1.1's layouts, u_apb.apb_prdata[28] and [24] in release 1.2's at 1,350 and 1,500 MHz)"
 
 [[crossing]]
 scheme = "qualified"
