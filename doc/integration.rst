@@ -88,15 +88,15 @@ Clock      ``func``               ``shift``        Drives
 
 The tree of ``clk`` is a trunk along the spine, balanced to the clock pin at the middle of each tile's spine edge and to the top-level registers. The port registers are clocked at the mean arrival like the other registers of the top. Port budgets are counted from the mean clock arrival at the unit's registers, so the neighbouring exact-match and action units of the stage must be clocked with the same insertion delay. That insertion is the mean clock arrival at the unit's registers, measured from the ``clk`` pin:
 
-=====================  =================================  =============
-Corner                 Mean clock arrival from ``clk``    Run
-=====================  =================================  =============
-SS, 0.63 V, 100 C      376.4 ps                           signoff-top-2
-TT, 0.7 V              262.7 ps                           signoff-top-2
-FF                     198.9 ps                           signoff-top-2
-=====================  =================================  =============
+=====================  =================================  =============  =======================
+Corner                 Mean clock arrival from ``clk``    Run            Release 1.2's layouts
+=====================  =================================  =============  =======================
+SS, 0.63 V, 100 C      376.4 ps                           signoff-top-2  374.0 ps (-2.4)
+TT, 0.7 V              262.7 ps                           signoff-top-2  262.3 ps (-0.4)
+FF                     198.9 ps                           signoff-top-2  200.2 ps (+1.3)
+=====================  =================================  =============  =======================
 
-These are sign-off's means over the top's port registers in ``func``. Run metrics-2, the project's clock script on the layouts of signoff-tile-2 and signoff-top-2 with their sign-off parasitics, found every flip-flop of the unit between 331.6 ps and 387.2 ps from the ``clk`` pin at the slow corner, a skew of 55.6 ps across the unit, and 210.7 ps at most from a tile's clock pin to its flip-flops. Sign-off's mean of 219.4 ps for the tile (signoff-tile-2) is taken over its port registers and includes the port's driving cell, and is therefore not comparable with the script's range. The specification's limits are 650 ps from the ``clk`` pin to any flip-flop and 120 ps of skew across the unit.
+These are sign-off's means over the top's port registers in ``func``. Release 1.2 holds them within 2.5 ps of release 1.1's, to which the neighbouring units are matched: its clock gates changed the tree, and the ECO stage gives the tree's first levels another threshold flavour, its first inverter another size and a delay buffer at its root (runs/power-recovery.rst, "Mean clock arrival"; release 1.2's figures from run signoff-top-3). Run metrics-2, the project's clock script on the layouts of signoff-tile-2 and signoff-top-2 with their sign-off parasitics, found every flip-flop of the unit between 331.6 ps and 387.2 ps from the ``clk`` pin at the slow corner, a skew of 55.6 ps across the unit, and 210.7 ps at most from a tile's clock pin to its flip-flops. Sign-off's mean of 219.4 ps for the tile (signoff-tile-2) is taken over its port registers and includes the port's driving cell, and is therefore not comparable with the script's range. The specification's limits are 650 ps from the ``clk`` pin to any flip-flop and 120 ps of skew across the unit.
 
 Port budgets
 ------------
@@ -175,13 +175,15 @@ Figure                                                 ``func``          ``shift
 
 The budgets keep the share of the period that the neighbouring units take at 1.35 GHz, and they count from the mean clock arrival at the unit's registers, as in the released grade. A 333 ps output budget leaves 311.6 ps inside the block for the launch register's offset from the mean, its clock to output and the wire to the pin, and the port registers stand at most 33.3 ps from the mean. The neighbouring units of a 1.5 GHz stage must be clocked with this grade's insertion delay, the mean clock arrival at the unit's registers measured from the ``clk`` pin:
 
-=====================  =================================  ==================
-Corner                 Mean clock arrival from ``clk``    Run
-=====================  =================================  ==================
-SS, 0.63 V, 100 C      398.2 ps                           signoff-top-g1500-1
-TT, 0.7 V              280.6 ps                           signoff-top-g1500-1
-FF                     214.9 ps                           signoff-top-g1500-1
-=====================  =================================  ==================
+=====================  =================================  ===================  =======================
+Corner                 Mean clock arrival from ``clk``    Run                  Release 1.2's layouts
+=====================  =================================  ===================  =======================
+SS, 0.63 V, 100 C      398.2 ps                           signoff-top-g1500-1  398.1 ps (-0.1)
+TT, 0.7 V              280.6 ps                           signoff-top-g1500-1  282.0 ps (+1.4)
+FF                     214.9 ps                           signoff-top-g1500-1  216.3 ps (+1.4)
+=====================  =================================  ===================  =======================
+
+Release 1.2's figures are from run rmu1500_fin (sign-off's parasitics, slack and clocks checks on the final layout), within 2.5 ps of release 1.1's.
 
 These are sign-off's means over the top's port registers in ``func``; the port registers stand at most 16.8 ps from the mean at SS. The grade's mean arrival lies 21.8 ps later than the released grade's at SS, since its top was placed and its tree built anew at the shorter period.
 
@@ -242,12 +244,12 @@ Figure                                 1,350 MHz,   1,350 MHz,   1,500 MHz,   1,
                                                     layouts                   layouts
 =====================================  ===========  ===========  ===========  ===========
 one tile                               5.178 mW     5.018 mW     6.269 mW     6.029 mW
-top's own cells                        23.11 mW     15.61 mW     25.19 mW     17.46 mW
-unit                                   64.5 mW      55.75 mW     75.3 mW      65.69 mW
-energy per lookup                      47.8 pJ      41.3 pJ      50.2 pJ      43.8 pJ
+top's own cells                        23.11 mW     15.73 mW     25.19 mW     17.46 mW
+unit                                   64.5 mW      55.88 mW     75.3 mW      65.70 mW
+energy per lookup                      47.8 pJ      41.4 pJ      50.2 pJ      43.8 pJ
 =====================================  ===========  ===========  ===========  ===========
 
-The release 1.2 figures are those of the layouts of commit 1926a9d (runs/power-recovery.rst, "Measured"), before the change at the clock root that holds the mean clock arrival, which adds one and two buffers and changes the flavour of six and three clock cells. The goals of release 1.2 are at most 58.0 and 67.7 mW. Energy per lookup is the unit's power over one lookup a cycle. Power at a lighter workload falls with the header's toggle rate and with the number of containers that the key selects name, since the S1 registers of other containers are gated.
+The release 1.2 figures are those of the final layouts: at 1,350 MHz sign-off's whole run signoff-top-3 with the tiles of signoff-tile-3; at 1,500 MHz the tile's whole run signoff-tile-g1500-2 and the top's own cells by sign-off's power check alone (run rmu_g1500.record), with the eight tiles added as a whole run adds them (runs/power-recovery.rst, "Power of the final layouts"). The goals of release 1.2 are at most 58.0 and 67.7 mW. Energy per lookup is the unit's power over one lookup a cycle. Power at a lighter workload falls with the header's toggle rate and with the number of containers that the key selects name, since the S1 registers of other containers are gated.
 
 The top's grid stage writes the bump map to ``bumps.csv`` in the top's build folder, and a copy is kept in views as ``rmu/rmu_bumps.csv``, one bump a line under the header ``net,x_um,y_um,pad_um``: the net, the centre of the bump in um from the die's lower-left corner and the side of its pad in um. ``make bump-map`` draws it as ``bumps.png`` beside it, with the die outline, the tile outlines in grey, VDD pads in red and VSS pads in blue.
 

@@ -42,6 +42,15 @@ power-split-1          37b5c1d    power         n/a       n/a     n/a         n/
 power-gated-1          1926a9d    power         n/a       n/a     n/a         n/a        n/a         55.75 / 65.69 mW
 rmu1350_fin            2ca547b    clocks        +47.9     0       +2.1        38 / 32    not run     mean FF +2.51 ps, open
 rmu1500_fin            2ca547b    clocks        +9.7      0       +4.0        9 / 6      not run     mean within 1.5 ps
+rmu1350_r2             22b10be    clocks        +47.1     0       +2.6        38 / 32    not run     mean within 2.4 ps
+views-3                22b10be    views         n/a       n/a     n/a         n/a        n/a         11 of 12 Liberty views pass
+drc-seeds-1.2          22b10be    drc           n/a       n/a     n/a         n/a        0 (deck)    4 seeds a top, 8 runs
+signoff-tile-3         961727a    sign-off      +44.6     0       +5.9        1 / 1      0 (deck)    3,743.7, PASS
+signoff-tile-g1500-2   11acd44    sign-off      +25.6     0       +6.0        0 / 0      0 (deck)    3,750.4, PASS g1500
+signoff-top-3          11acd44    sign-off      +47.1     0       +2.6        38 / 32    0 (deck)    3,447.3 own, FAIL cross.
+signoff-top-3-fix      5468326    crossings     n/a       n/a     n/a         n/a        n/a         8 of 8 pass, same layout
+metrics-3              11acd44    own checks    +44.6     0       +5.9        n/a        n/a         flat, both levels
+metrics-g1500-2        5468326    own checks    +6.8      0       +4.0        n/a        n/a         flat, both levels, g1500
 =====================  =========  ============  ========  ======  ==========  =========  ==========  ====================
 
-Records: sizing.rst (first synthesis and ``ENTRIES``), place.rst (placement of both levels), route.rst (clock trees, routing and GDS), power.rst (the top's static drop and the grid redesign), signoff.rst (sign-off runs), closure.rst (each class of miss and the project's own checks on the closing layouts), ci.rst (CI's wall time), release-1.0.rst and release-1.0.1.rst (the releases), release-1.1.rst (release 1.1 of both grades, and its first attempt), grade-1500.rst (the 1,500 MHz grade: its gap, closure by class, global-route gate and own checks), views.rst (the hand-off views of release 1.0.1, and the pulse widths and leakage added after release 1.1), power-recovery.rst (release 1.2: the split of release 1.1's power, the levers, and the mean clock arrival of the rebuilt trees). runs/signoff.csv holds the figures that signoff-tile-2, signoff-top-2, signoff-tile-g1500-1 and signoff-top-g1500-1 recorded. The overflow of signoff-top-g1500-1 is global routing's tracks over capacity before and after its repairs. The route-2 rows are the flow's own final reports, the sign-off rows sign-off's figures. The flat-shift-1 row gives flat setup at SS in ``shift``, the worse of the two grades (the grade's is +527.6 ps). The release-1.1 and signoff-grades-1 rows give the worst of their four levels: setup at the grade's top, hold at the released grade's top, and the grade top's overflow; signoff-grades-1 is the release's command again at commit 9f4a6ec (runs/release-1.1.rst).
+Records: sizing.rst (first synthesis and ``ENTRIES``), place.rst (placement of both levels), route.rst (clock trees, routing and GDS), power.rst (the top's static drop and the grid redesign), signoff.rst (sign-off runs), closure.rst (each class of miss and the project's own checks on the closing layouts), ci.rst (CI's wall time), release-1.0.rst and release-1.0.1.rst (the releases), release-1.1.rst (release 1.1 of both grades, and its first attempt), grade-1500.rst (the 1,500 MHz grade: its gap, closure by class, global-route gate and own checks), views.rst (the hand-off views of release 1.0.1, and the pulse widths and leakage added after release 1.1), power-recovery.rst (release 1.2: the split of release 1.1's power, the levers, the power of the final layouts and the mean clock arrival of the rebuilt trees), release-1.2.rst (release 1.2 in preparation: power and mean arrival beside release 1.1, drc with four further seeds, what has not run), drc-windows-1.2.txt (the windows of each drc run, written by scripts/metrics/drc_windows.py). runs/signoff.csv holds the figures that signoff-tile-3, signoff-top-3 and signoff-tile-g1500-2 recorded, and signoff-top-g1500-1's (release 1.1) for the grade's top, whose whole run on release 1.2's layout has not been made. The overflow of signoff-top-g1500-1 is global routing's tracks over capacity before and after its repairs. The route-2 rows are the flow's own final reports, the sign-off rows sign-off's figures. The flat-shift-1 row gives flat setup at SS in ``shift``, the worse of the two grades (the grade's is +527.6 ps). The release-1.1 and signoff-grades-1 rows give the worst of their four levels: setup at the grade's top, hold at the released grade's top, and the grade top's overflow; signoff-grades-1 is the release's command again at commit 9f4a6ec (runs/release-1.1.rst).

@@ -127,6 +127,25 @@ tile ``cfg_`` registers (one)      0.091        0.018        0.104        0.020
 unit                               64.535       55.751       75.346       65.694
 =================================  ===========  ===========  ===========  ===========
 
+Power of the final layouts
+--------------------------
+
+The figures above are of the layouts before the clock root ECO. On the final layouts (commit 22b10be at 1,350 MHz, whose top adds the first inverter's new size and the delay buffer; commit 2ca547b's layouts at 1,500 MHz, unchanged since), sign-off's power check was run again on each top (runs build/signoff/rmu.record and rmu_g1500.record, ``--only`` with the recorded checks) and split by ``scripts/power/split.py`` (build/split/top1350_final_split.tsv and top1500_final_split.tsv), with the tiles at their whole runs' figures (signoff-tile-3: 5.018 mW; signoff-tile-g1500-2: 6.029 mW). Those top runs had no passing tile run beside them and counted no tile power, as the script's note says, so the tiles are added to their own cells' 15.731 and 17.464 mW:
+
+=================================  ===========  ===========  ===========  ===========
+Unit, mW                           1,350 MHz,   1,350 MHz,   1,500 MHz,   1,500 MHz,
+                                   1926a9d      final        1926a9d      final
+=================================  ===========  ===========  ===========  ===========
+eight tiles                        40.145       40.144       48.232       48.232
+clock tree                         2.291        2.308        2.522        2.534
+header wires, ports to S1          2.159        2.265        3.295        3.303
+all other units of the top         11.156       11.158       11.645       11.626
+unit                               55.751       55.875       65.694       65.695
+goal                               58.0         58.0         67.7         67.7
+=================================  ===========  ===========  ===========  ===========
+
+By kind, the final tops' own cells draw 2.18 and 2.49 mW in the clock network, 3.92 and 4.14 mW of register internal power, 3.07 and 3.90 mW of combinational internal power, 6.55 and 6.92 mW of net switching and 0.016 and 0.024 mW of leakage (1,350 and 1,500 MHz). At 1,350 MHz the final layout draws 0.12 mW more: 0.02 mW in the clock tree and 0.11 mW on the header wires from the ports to S1. The ECO stage's hold repair runs again after the root change; the cause of the second item was not traced further. At 1,500 MHz nothing changed measurably. The unit stays 2.1 and 2.0 mW under the goals, 13.4% and 12.8% below release 1.1.
+
 Mean clock arrival
 ------------------
 
@@ -165,6 +184,34 @@ clock skew, port skew    71.9 ps, 44.8 ps                60.7 ps, 35.6 ps
 slack and clocks checks  PASS                            PASS
 =======================  ==============================  ==============================
 
-The 1,350 MHz mean at FF lies 0.01 ps beyond the 2.5 ps allowed, and that item is open. The delay buffer's size was the last change tried: on this layout every other size from BUFx8 to BUFx16f SLVT moves the mean later at all three corners (+1.8 to +4.4 ps at FF), so the next change must take delay off the tree's first levels at FF more than at SS. The power of these layouts was not measured again; the change adds one and two buffers at the root and changes the flavour of six and three clock cells, against 2.2 and 2.0 mW of margin to the goals.
+The 1,350 MHz mean at FF lay 0.01 ps beyond the 2.5 ps allowed. On this layout every other size of the delay buffer from BUFx8 to BUFx16f SLVT moved the mean later at all three corners (+1.8 to +4.4 ps at FF), so the next change had to take delay off the tree's first levels at FF more than at SS. scripts/metrics/clock_root.tcl timed single-cell changes of the first levels on the layout of run rmu1350_fin and its SPEF (shift at SS, TT and FF, ps):
+
+=======================================================  ==========================
+Change on the layout of rmu1350_fin                      Shift at SS, TT, FF
+=======================================================  ==========================
+first inverter (level 0) INVx3 to INVx4 SLVT             -1.34, -0.97, -0.73
+first inverter INVx3 to INVx5 SLVT                       -1.83, -1.25, -0.90
+level 1 inverter INVx5 to INVx6 / INVx8 / INVx4 SLVT     -0.98 / -1.38 / +1.82 at SS; -0.14 / +0.28 / +0.44 at FF
+level 2 buffer BUFx12f to BUFx16f SLVT                   +0.91, +1.19, +1.38
+level 3 buffers, one each, other sizes (5 tried)         -2.17 to +9.56 at SS, -0.10 to +5.04 at FF
+one level 4 buffer (BUFx5) RVT to LVT                    -11.42, -6.58, -3.74
+delay buffer BUFx6f to BUFx5 SLVT                        +5.24, +3.92, +3.12
+=======================================================  ==========================
+
+Only the first inverter's sizes take more off at FF than the 0.01 ps needed while leaving SS inside its window; INVx5 was taken, since the earlier session's figures had come out 0.4 to 0.6 ps late once built. It is the setting ``CLOCK_ROOT_FIRST=INVx5_ASAP7_75t_SL`` of the released grade (mk/grade.mk, commit 22b10be), applied by the ECO stage after the flavour change; the inverter is legalized with the delay buffer and its output routed again. Sign-off on that layout (run build/split/rmu1350_r2, ``--only parasitics,slack,clocks``, at commit 22b10be):
+
+=======================  ==============================
+Figure                   1,350 MHz, commit 22b10be
+=======================  ==============================
+mean arrival, SS         374.03 ps (-2.37)
+mean arrival, TT         262.30 ps (-0.40)
+mean arrival, FF         200.23 ps (+1.33)
+setup, worst             +47.1 ps
+hold, worst              +2.6 ps
+clock skew, port skew    71.9 ps, 44.8 ps
+slack and clocks checks  PASS
+=======================  ==============================
+
+All three corners now lie within 2.5 ps of release 1.1's. The built change came out 0.36, 0.29 and 0.28 ps earlier than its session, so SS keeps only 0.13 ps of margin; the layout is rebuilt unchanged from the same commit (runs/ci.rst), so the figure repeats.
 
 Each grade's change is a layout setting of its own (mk/grade.mk), applied by the top's ECO stage to the routed layout on which it was chosen (flow/top/eco.tcl), ahead of the stage's own repairs. Applied instead at the clock tree stage, before placement repairs and routing, the same change at 1,350 MHz left the top's global routing 67 tracks over capacity (at most 46), because every later repair then came out differently. Every register and tile pin moves by the same amount, so slack, skew and the port budgets, which count from the mean, do not change with it.

@@ -1,6 +1,41 @@
 Sign-off runs
 =============
 
+Release 1.2's layouts were run in signoff-tile-3, signoff-top-3 (with signoff-top-3-fix) and signoff-tile-g1500-2 below; the grade's top has had no whole run on its release 1.2 layout yet; the sections after them are release 1.0's and 1.1's.
+
+Tile, run signoff-tile-3 (release 1.2)
+--------------------------------------
+
+``signoff run signoff/rmu_tile.toml -j 8 --record``, started at commit 961727a on the tile of the RTL of commit 11a696a, laid out with the settings of commit 1926a9d (final DEF MD5 af18b375caad) and its hand-off views as committed in 961727a. Other runs shared the machine (sign-off's drc with other seeds, at a lower priority, and the project's scan, reset and gating simulations), so its times are not comparable with release 1.1's.
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  slack        30 of 30 items passed, 296 s
+   PASS  ir           2 of 2 items passed, 2444 s
+   PASS  drc          3 of 3 items passed, 2499 s
+   PASS  mutants      2 of 2 items passed, 2559 s
+   PASS  faults       6 of 6 items passed, 24 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rmu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, record
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+setup slack, func SS              +44.6 ps
+hold slack, FF                    +5.9 ps in both modes (SS +18.4 ps)
+clock latency, skew               224.9 ps mean at SS, 22.9 ps skew
+port skew, clock slew             14.1 ps, 25.4 ps
+cells, area                       16,345 synthesized, 3,743.7 um2 placed
+die area                          4,876.8 um2 (goal at most 4,877)
+power (TT, peak workload)         5.018 mW (release 1.1: 5.178 mW)
+static drop VDD / VSS             0.292% / 0.341% (limit 0.5%), fed at the M7 crossings, worst at the tile's clock root buffer
+DRC                               0 violations (29,097 markers in rules that a stock block also breaks)
+mutants                           30 of 30 and 20 of 20 control mutants caught
+coverage                          100% of lines (86) and branches (15)
+================================  ==========================================
+
 Tile, run signoff-tile-2
 ------------------------
 
@@ -29,6 +64,77 @@ DRC                               0 violations (28,835 markers in rules that a s
 mutants                           30 of 30 and 20 of 20 control mutants caught
 coverage                          100% of lines (86) and branches (15)
 RTL simulation                    23.3 s for the nine bench runs
+================================  ==========================================
+
+Top, run signoff-top-3 (release 1.2), and signoff-top-3-fix
+-----------------------------------------------------------
+
+``signoff run signoff/rmu.toml -j 12 --record``, started at commit 11acd44 on the top of the RTL of commit 11a696a with the clock root settings of commit 22b10be (final DEF MD5 c11b903bebbf) and its hand-off views as committed in 11acd44, after signoff-tile-3 in the default folder, so that each tile counts at 5.018 mW. The project's own checks and the view-grid sessions shared the machine at a lower priority.
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 9 s
+   FAIL  crossings    6 of 8 items passed, 461 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_apb.apb_prdata[28] (pclk) to scan_out[0] (clk)
+           fail other/u_apb.request_wdata: u_apb.request_wdata, scan_out*: matches no crossing that an earlier entry has not taken
+   PASS  slack        36 of 36 items passed, 857 s
+   PASS  clocks       13 of 13 items passed, 3078 s
+   PASS  ir           2 of 2 items passed, 3186 s
+   PASS  drc          3 of 3 items passed, 3606 s
+   PASS  mutants      2 of 2 items passed, 3652 s
+   PASS  faults       8 of 8 items passed, 42 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL rmu (not signed off): 30 passed; failed: crossings; not applicable: frozen, antenna, record
+
+The scan stitch by location ends the APB segment on another register in release 1.2's layout, and the configuration's entry for that crossing (functional mode only, into ``scan_out[0]``, which carries shift data only) named release 1.1's. Commit 5468326 names any APB register there; on the same layout ``signoff run signoff/rmu.toml --only crossings -j 4 --out build/signoff/rmu.crossings`` (signoff-top-3-fix) gives ``PASS  crossings    8 of 8 items passed, 85 s``. The release's whole run is to show it in one run.
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+setup slack, func SS              +47.1 ps
+hold slack, FF                    +2.6 ps (SS +6.2 ps)
+``clk`` mean arrival SS/TT/FF     374.03 / 262.30 / 200.23 ps (release 1.1: 376.4 / 262.7 / 198.9)
+port registers, offset; slew      26.8 ps from the mean at SS (37.0 allowed); clock slew 40.0 ps (60 allowed)
+cells, area                       14,440 synthesized (145,159 with the tiles), 3,447.3 um2 of the top's own placed
+power (TT, peak workload)         55.88 mW with the tiles (release 1.1: 64.5 mW; goal at most 58.0)
+static drop VDD / VSS             0.510% / 0.701% (at most 1.9%)
+DRC                               0 violations (191,334 markers in rules that a stock block also breaks)
+mutants                           30 of 30, and 19 of 20 control mutants caught (the request edge detector's survives, runs/closure.rst)
+coverage                          100% of lines (308) and branches (77)
+lookups                           1.0 a cycle, 1.35 a ns, latency 8 cycles
+================================  ==========================================
+
+Grade g1500 tile, run signoff-tile-g1500-2 (release 1.2)
+--------------------------------------------------------
+
+``signoff run signoff/rmu_tile_g1500.toml -j 12 --record``, started at commit 11acd44 on the grade's tile of the RTL of commit 11a696a (final DEF MD5 4007f85b1175) and its hand-off views as committed in e6ad46e. Sign-off's drc with other seeds and the project's own checks shared the machine at a lower priority.
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  slack        30 of 30 items passed, 189 s
+   PASS  drc          3 of 3 items passed, 1339 s
+   PASS  mutants      2 of 2 items passed, 1501 s
+   PASS  ir           2 of 2 items passed, 1912 s
+   PASS  faults       6 of 6 items passed, 42 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rmu_tile_g1500: 29 passed; not applicable: frozen, macros, antenna, levels, record
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+setup slack, func SS              +25.6 ps at 666.6 ps
+hold slack, FF                    +6.0 ps in both modes (SS +17.1 ps)
+clock latency, skew               220.2 ps mean at SS, 22.1 ps skew
+port skew, clock slew             12.3 ps, 27.2 ps
+cells, area                       16,345 synthesized, 3,750.4 um2 placed
+power (TT, peak workload)         6.029 mW (release 1.1: 6.269 mW)
+static drop VDD / VSS             0.301% / 0.300% (limit 0.5%), worst at the tile's clock root buffer
+DRC                               0 violations (30,045 markers in rules that a stock block also breaks)
+mutants                           30 of 30 and 20 of 20 control mutants caught
+coverage                          100% of lines (86) and branches (15)
 ================================  ==========================================
 
 Grade g1500 tile, run signoff-tile-g1500-1
