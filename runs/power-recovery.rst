@@ -198,7 +198,7 @@ one level 4 buffer (BUFx5) RVT to LVT                    -11.42, -6.58, -3.74
 delay buffer BUFx6f to BUFx5 SLVT                        +5.24, +3.92, +3.12
 =======================================================  ==========================
 
-Only the first inverter's sizes take more off at FF than the 0.01 ps needed while leaving SS inside its window; INVx5 was taken, since the earlier session's figures had come out 0.4 to 0.6 ps late once built. It is the setting ``CLOCK_ROOT_FIRST=INVx5_ASAP7_75t_SL`` of the released grade (mk/grade.mk, commit 22b10be), applied by the ECO stage after the flavour change; the inverter is legalized with the delay buffer and its output routed again. Sign-off on that layout (run build/split/rmu1350_r2, ``--only parasitics,slack,clocks``, at commit 22b10be):
+Only the first inverter's sizes take more off at FF than the 0.01 ps needed while leaving SS inside its window; INVx5 was taken, since the earlier what-if figures had come out 0.4 to 0.6 ps late once built. It is the setting ``CLOCK_ROOT_FIRST=INVx5_ASAP7_75t_SL`` of the released grade (mk/grade.mk, commit 22b10be), applied by the ECO stage after the flavour change; the inverter is legalized with the delay buffer and its output routed again. Sign-off on that layout (run build/split/rmu1350_r2, ``--only parasitics,slack,clocks``, at commit 22b10be):
 
 =======================  ==============================
 Figure                   1,350 MHz, commit 22b10be
@@ -212,6 +212,6 @@ clock skew, port skew    71.9 ps, 44.8 ps
 slack and clocks checks  PASS
 =======================  ==============================
 
-All three corners now lie within 2.5 ps of release 1.1's. The built change came out 0.36, 0.29 and 0.28 ps earlier than its session, so SS keeps only 0.13 ps of margin; the layout is rebuilt unchanged from the same commit (runs/ci.rst), so the figure repeats.
+All three corners now lie within 2.5 ps of release 1.1's. The built change came out 0.36, 0.29 and 0.28 ps earlier than its what-if timing, so SS keeps only 0.13 ps of margin; the layout is rebuilt unchanged from the same commit (runs/ci.rst), so the figure repeats.
 
 Each grade's change is a layout setting of its own (mk/grade.mk), applied by the top's ECO stage to the routed layout on which it was chosen (flow/top/eco.tcl), ahead of the stage's own repairs. Applied instead at the clock tree stage, before placement repairs and routing, the same change at 1,350 MHz left the top's global routing 67 tracks over capacity (at most 46), because every later repair then came out differently. Every register and tile pin moves by the same amount, so slack, skew and the port budgets, which count from the mean, do not change with it.
