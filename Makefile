@@ -74,11 +74,12 @@ function-top:
 
 # function checks beside the flow of both grades, then the checks of the routed levels
 # the 1,500 MHz grade shares the RTL, testbench and synthesis, so its function
-# checks are those of the released grade
+# checks are those of the released grade; its own layout steps get their own
+# routed check and equivalence of both final netlists
 .PHONY: route-g1500
 check: function route route-g1500
 	$(MAKE) check-routed early check-floorplan equiv check-scan check-reset check-gating
-	$(MAKE) GRADE=g1500 check-routed early check-floorplan
+	$(MAKE) GRADE=g1500 check-routed early check-floorplan equiv
 route-g1500: $(BUILD)/tile/synth.v $(BUILD)/top/synth.v
 	$(MAKE) GRADE=g1500 route
 
