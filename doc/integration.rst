@@ -84,7 +84,7 @@ Clock      ``func``               ``shift``        Drives
 ``pclk``   4 ns (250 MHz)         not used         the APB slave and its synchronizers
 =========  =====================  ===============  ==================================================
 
-``pclk`` is asynchronous to ``clk``. While ``scan_mode`` is high a clock multiplexer gives the APB domain ``clk`` instead, so ``pclk`` can stay idle through scan test. The constraints carry 22 ps of setup and 8 ps of hold uncertainty on both clocks and 5% on-chip variation.
+``pclk`` is asynchronous to ``clk``. While ``scan_mode`` is high a clock multiplexer gives the APB domain ``clk`` instead, so ``pclk`` can stay idle through scan test. In functional operation lookups need only ``clk``, and ``pclk`` may be stopped while no APB access is in progress. The constraints carry 22 ps of setup and 8 ps of hold uncertainty on both clocks and 5% on-chip variation.
 
 The tree of ``clk`` is a trunk along the spine, balanced to the clock pin at the middle of each tile's spine edge and to the top-level registers. The port registers are clocked at the mean arrival like the other registers of the top. Port budgets are counted from the mean clock arrival at the unit's registers, so the neighbouring exact-match and action units of the stage must be clocked with the same insertion delay. That insertion is the mean clock arrival at the unit's registers, measured from the ``clk`` pin:
 
@@ -190,9 +190,9 @@ These are sign-off's means over the top's port registers in ``func``; the port r
 Resets and readiness
 --------------------
 
-``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low and asynchronous at the pins. Each passes a two-flop synchronizer in its own domain and then acts as a synchronous reset, so its clock must run while it is asserted, and its release takes effect two to four cycles after the pin rises. Either reset may be applied alone or both together, and after reset no output is unknown.
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low and asynchronous at the pins. Each passes a two-flop synchronizer in its own domain and then acts as a synchronous reset, so each must be held low for at least three cycles of its own clock, with that clock running, and its release takes effect two to four cycles after the pin rises. Either reset may be applied alone or both together, and after reset no output is unknown.
 
-A core reset clears the ``valid`` bit of every entry, returns the crossbar selects, the merge priorities and the default action to their reset values and empties the lookup pipeline. Results of headers accepted in the eight cycles before the reset reaches the core may be lost. Bounds and action pointers are not reset. An APB reset returns the slave to idle and leaves the tables and lookups unchanged. While ``presetn`` is low the APB master must hold ``apb_psel`` and ``apb_penable`` low.
+A core reset clears the ``valid`` bit of every entry, returns the crossbar selects, the merge priorities and the default action to their reset values and empties the lookup pipeline. Results of headers accepted in the eight cycles before the reset reaches the core may be lost, and a result that is delivered is the lookup of its header in the tables before the reset. Bounds and action pointers are not reset. An APB reset returns the slave to idle and leaves the tables and lookups unchanged. While ``presetn`` is low the APB master must hold ``apb_psel`` and ``apb_penable`` low.
 
 .. list-table::
    :header-rows: 1
@@ -203,14 +203,14 @@ A core reset clears the ``valid`` bit of every entry, returns the crossbar selec
      - First transfer accepted after it
    * - ``rst_n``
      - ``hdr_ready`` is low and no header is accepted. The APB domain still serves ID and STATUS and ends every core access with PSLVERR.
-     - A header in the first cycle in which ``hdr_ready`` is high, two to four ``clk`` cycles after ``rst_n`` rises. A core register access that starts once STATUS reads ``core_ready`` as 1.
+     - A header in the first cycle in which ``hdr_ready`` is high, from the third or fourth rising edge of ``clk`` after ``rst_n`` rises. A core register access that starts once STATUS reads ``core_ready`` as 1.
    * - ``presetn``
-     - ``apb_pready`` is low, and stays low for 16 ``pclk`` cycles after the synchronized release. Lookups go on.
-     - An access may start in the first ``pclk`` cycle after ``presetn`` rises. It waits and then completes normally.
+     - ``apb_pready`` is low from the first ``pclk`` edge after ``presetn`` falls, and stays low for 16 ``pclk`` cycles after the synchronized release. Lookups go on.
+     - An access may start in the first ``pclk`` cycle after ``presetn`` rises. It waits and is then handled like any other access.
 
 A header is accepted only in a cycle in which ``hdr_valid`` and ``hdr_ready`` are both high. A header presented while ``hdr_ready`` is low is not accepted and gives no result. ``em_hit`` and ``em_action`` are sampled in the cycle in which their header is accepted.
 
-The APB slave follows APB3 on ``pclk``. ID (0x0000) and STATUS (0x0004) are served in the APB domain, and all other registers lie in the core domain, where they are reached by a handshake between the two clocks. Software must poll ``core_ready`` (bit 0 of STATUS) before its first rule write, because an access to a core register that starts while ``core_ready`` is low ends with PSLVERR and has no effect. The access timing, the register map and the rules for rule writes are specified in *Nisida-RMU interface*, sections "APB access", "Register map" and "Rule writes".
+The APB slave follows APB3 on ``pclk``. ID (0x0000) and STATUS (0x0004) are served in the APB domain, and all other registers lie in the core domain, where they are reached by a handshake between the two clocks. Software must poll ``core_ready`` (bit 0 of STATUS) before its first rule write, because an access to a core register ends with PSLVERR and has no effect when ``core_ready`` is low in the cycle in which the slave takes it up. The access timing, the register map and the rules for rule writes are specified in *Nisida-RMU interface*, sections "APB access", "Register map" and "Rule writes".
 
 Scan test
 ---------

@@ -103,7 +103,7 @@ Each tile has one staging register of five words. A write to word 0 to 3 of any 
 
 A read of word 0 to 3 of an entry returns its committed bound, and a read of ``CTRL`` returns its committed ``valid`` and action pointer. A read of the staging window returns the staged word, with word 4 in the layout of ``CTRL``. Bounds, action pointers and staging words are not reset, so they read as undefined until first written. ``valid`` is cleared by the core reset.
 
-A commit is atomic for lookups. Each result is the lookup of its header in the table before the commit or in the table after it, not a mix of the two, and once one header sees the new entry all later headers do. A header accepted before the setup phase of the committing write sees the old entry, and a header accepted after the cycle in which ``apb_pready`` ends that write sees the new one. In between the order is free.
+A commit is atomic for lookups. Each result is the lookup of its header in the table before the commit or in the table after it, not a mix of the two, and once one header sees the new entry all later headers do. A header accepted at a ``clk`` edge before the ``pclk`` edge that begins the setup phase of the committing write sees the old entry, and one accepted at a ``clk`` edge after the ``pclk`` edge at which ``apb_pready`` is sampled high sees the new one. In between the order is free.
 
 The same rule, with the same window, holds for a write to ``XSEL``, ``PRIO`` or ``DEFAULT``. Each header is looked up under one setting of each key select, merged under one setting of all nine priorities and given one default action, the old or the new. A header's two keys of one tile are selected by separate registers, so writes to both are two changes.
 
@@ -112,18 +112,18 @@ APB access
 
 The APB slave follows APB3. An access has a setup cycle (``apb_psel`` high, ``apb_penable`` low) and then access cycles (both high) until the slave raises ``apb_pready``. Each access has at least one wait state. ``apb_pready`` is high for one cycle at the end of each access, with ``apb_pslverr`` and, on a read, ``apb_prdata``. A read that ends with PSLVERR returns 0. In all other cycles ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low.
 
-ID and STATUS are served in the APB domain and complete in the second access cycle. All other accesses are handed to the core domain by a four-phase request and acknowledge and completes after both synchronizers and the core's processing, within 16 ``pclk`` cycles of the setup cycle while ``core_ready`` stays high. Accesses are handled one at a time and take effect in the order in which they complete.
+ID and STATUS are served in the APB domain and complete in the second access cycle. All other accesses are handed to the core domain by a four-phase request and acknowledge and complete after both synchronizers and the core's processing. Every access to a core register ends, normally or with PSLVERR, with ``apb_pready`` high at the latest in the 16th ``pclk`` cycle after its setup cycle, or after the end of the hold when it starts in the hold after an APB reset. Accesses are handled one at a time and take effect in the order in which they complete.
 
-``core_ready`` is low while the core domain is in reset and for 64 ``clk`` cycles after its reset ends, and it reaches STATUS through a two-flop synchronizer. An access to a core register that starts while STATUS reads 0 ends with PSLVERR and no effect. An access that is waiting when STATUS falls ends with PSLVERR, and a write that ended so may have loaded a staging word. A control-word write that was waiting when the core reset began may also have committed its entry before the reset cleared the ``valid`` bits. After the reset that entry is invalid like all others, and its bounds and action read either their old values or the staged ones until the entry is written again.
+``core_ready`` is low while the core domain is in reset and for 64 ``clk`` cycles after its reset ends, and it reaches STATUS through a two-flop synchronizer. An access to a core register ends with PSLVERR and no effect when STATUS reads 0 in the cycle in which the slave takes it up: its setup cycle, or the end of the hold for an access that starts in the hold after an APB reset. An access that is waiting when STATUS falls ends with PSLVERR, and a write that ended so may have loaded a staging word. A write to ``XSEL``, ``PRIO`` or ``DEFAULT`` that ended so may have acted on lookups before the reset. A control-word write that was waiting when the core reset began may also have committed its entry before the reset cleared the ``valid`` bits. After the reset that entry is invalid like all others, and its bounds and action read either their old values or the staged ones until the entry is written again.
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous at the pins. Each passes a two-flop synchronizer in its domain and is then distributed as a synchronous reset. Its release is therefore seen two to four cycles after the pin rises.
+``rst_n`` and ``presetn`` are asynchronous at the pins. Each passes a two-flop synchronizer in its domain and is then distributed as a synchronous reset. Its release is therefore seen two to four cycles after the pin rises. Each must be held low for at least three cycles of its own clock, with that clock running.
 
-A core reset (``rst_n`` alone) clears the ``valid`` bit of each entry, sets ``XSEL``, ``PRIO`` and ``DEFAULT`` to their reset values and empties the lookup pipeline. Results of headers accepted in the eight cycles before the reset reaches the core may be lost. ``hdr_ready`` is low while the header pipeline is in reset and rises in the first cycle in which a header can be accepted, from two to four ``clk`` cycles after ``rst_n`` rises. A header in that cycle is accepted and gives its result. The APB domain goes on serving ID and STATUS, and ends core accesses with PSLVERR until ``core_ready`` is high again. The core accepts a request only when its rising edge is seen while ``core_ready`` is high, and a request raised before or during its reset is therefore ignored until it falls.
+A core reset (``rst_n`` alone) clears the ``valid`` bit of each entry, sets ``XSEL``, ``PRIO`` and ``DEFAULT`` to their reset values and empties the lookup pipeline. Results of headers accepted in the eight cycles before the reset reaches the core may be lost, and a result that is delivered is the lookup of its header in the tables before the reset. ``hdr_ready`` is low while the header pipeline is in reset and goes high at the third or fourth rising edge of ``clk`` after ``rst_n`` rises (the fourth when the synchronizer's first stage does not resolve), in the first cycle in which a header can be accepted. A header in that cycle is accepted and gives its result. The APB domain goes on serving ID and STATUS, and ends core accesses with PSLVERR until ``core_ready`` is high again. The core accepts a request only when its rising edge is seen while ``core_ready`` is high, and a request raised before or during its reset is therefore ignored until it falls.
 
-An APB reset (``presetn`` alone) returns the slave to idle and leaves tables, selects, priorities and lookups unchanged. A core access in progress when it comes may or may not take effect, and no acknowledge of it is taken for a later access. The master holds ``apb_psel`` and ``apb_penable`` low while ``presetn`` is low, as APB requires. While ``presetn`` is low and for 16 ``pclk`` cycles after its synchronized release, ``apb_pready`` stays low, and an access is completed only in its access phase. An access cut off by the reset is therefore not completed in a later one. An access may start in the first cycle after ``presetn`` rises, and it waits and then completes normally.
+An APB reset (``presetn`` alone) returns the slave to idle and leaves tables, selects, priorities and lookups unchanged. A core access in progress when it comes may or may not take effect, and no acknowledge of it is taken for a later access. The master holds ``apb_psel`` and ``apb_penable`` low while ``presetn`` is low, as APB requires. From the first ``pclk`` edge after ``presetn`` falls and for 16 ``pclk`` cycles after its synchronized release, ``apb_pready`` stays low, and an access is completed only in its access phase. An access cut off by the reset is therefore not completed in a later one. An access may start in the first cycle after ``presetn`` rises, and it waits and is then handled like any other access.
 
 With both resets applied together, the unit comes up as after each alone. After reset no output is unknown.
 
@@ -152,6 +152,6 @@ Port                Dir    Width  Description
 ``scan_out``        out    2      scan chain outputs
 ==================  =====  =====  =========================================================
 
-Keys presented in cycle n give ``match_*`` in cycle n+4. When ``match_valid`` is low the other ``match_*`` outputs are zero, and on a miss ``match_entry`` and ``match_action`` are zero.
+Keys presented in cycle n give ``match_*`` in cycle n+4. ``rst_n`` acts one cycle after the pin, so the tile takes keys and configuration accesses from the second cycle in which ``rst_n`` is high. When ``match_valid`` is low the other ``match_*`` outputs are zero, and on a miss ``match_entry`` and ``match_action`` are zero.
 
-``cfg_addr`` bit 9 selects the staging window, bits 8 to 3 the entry and bits 2 to 0 the word. The tile registers ``cfg_*`` at its pins. A write presented in cycle n loads its staging word at the end of cycle n+1. A commit presented in cycle n gives the entry its bounds and ``valid`` at the end of cycle n+1 and its action one edge later. A read presented in cycle n gives its data on ``cfg_rdata`` in cycle n+2. In all other cycles ``cfg_rdata`` is zero. Only mapped addresses are presented, and at most one of ``cfg_write`` and ``cfg_read`` is high.
+``cfg_addr`` bit 9 selects the staging window, bits 8 to 3 the entry and bits 2 to 0 the word. The tile registers ``cfg_*`` at its pins. A write presented in cycle n loads its staging word at the end of cycle n+1. A commit presented in cycle n gives the entry its bounds and ``valid`` at the end of cycle n+1 and its action one edge later. A read presented in cycle n gives its data on ``cfg_rdata`` in cycle n+2. A read presented in the cycle after a commit to the same entry returns its new bounds and ``valid`` and its old action pointer. In all other cycles ``cfg_rdata`` is zero. Only mapped addresses are presented, and at most one of ``cfg_write`` and ``cfg_read`` is high.
