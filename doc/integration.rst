@@ -290,9 +290,9 @@ Hand-off views
 
 The corners are SS (0.63 V, 100 C) for slow, TT (0.7 V) for typical and the kit's FF for fast. The SPEF of a corner is sign-off's own extraction of the level's final layout, from a run of sign-off's parasitics check alone, so that the views are timed on the parasitics on which sign-off times the level; ASAP7 has one set of extraction rules, so the three corners carry the same parasitics. The LEF abstracts and the SDC views are written by the router from the routed databases.
 
-Each Liberty view is OpenSTA's port timing of the level, the timer that sign-off uses, tabulated over a grid: eleven clock slews (0 to 160 ps) by twelve input slews (0 to 320 ps) for the setup and hold constraints of each input, and the eleven clock slews by twelve loads (1 to 80 fF) for the late and early clock-to-output delay and the output transition of each output. The early clock-to-output arc of each output stands in a second timing group with an ``sdf_cond``, so that a reader takes the smaller of the two for early paths and the larger for late ones. Each clock port carries the earliest and latest clock pin of the registers inside (``min_clock_tree_path`` and ``max_clock_tree_path``, rising and falling), the tiles' own trees included through their views at the top. The view is timed in sessions of one corner each, from the level's constraints without the driving cell on the inputs, because the reader's driver would otherwise be counted a second time on each input arc, and without clock uncertainty, which the reader adds once for the whole path. Its setup and hold constraints hold the derates of the paths inside the block, while its delay arcs and clock tree paths carry none, which the reader applies to them as to any cell. An input's pin capacitance is that of its net inside the level, wire and pins; an output's is 0, its own wire being inside the arc, and its load limit is the grid's largest load. Each clock port also carries the narrowest high and low pulse that the level takes there, as a ``min_pulse_width`` timing group over the clock slew (high pulse in the rise table, low in the fall table): the largest, over every clock pin of the registers, latches, clock gates and tiles inside, of the pin's own minimum width plus what the tree takes from the pulse on the way to it, with the constraints' derates. The cell carries the level's leakage at the corner as ``cell_leakage_power``, OpenSTA's figure from the kit's state-dependent leakage at its default switching probabilities, the tiles' included through their views at the top. The views give no minimum-period check, no internal or switching power, and no ``shift`` mode.
+Each Liberty view is OpenSTA's port timing of the level, the timer that sign-off uses, tabulated over a grid: eleven clock slews (0 to 160 ps) by twelve input slews (0 to 320 ps) for the setup and hold constraints of each input, and the eleven clock slews by fourteen loads (1 to 80 fF) for the late and early clock-to-output delay and the output transition of each output. The early clock-to-output arc of each output stands in a second timing group with an ``sdf_cond``, so that a reader takes the smaller of the two for early paths and the larger for late ones. Each clock port carries the earliest and latest clock pin of the registers inside (``min_clock_tree_path`` and ``max_clock_tree_path``, rising and falling), the tiles' own trees included through their views at the top. The view is timed in sessions of one corner each, from the level's constraints without the driving cell on the inputs, because the reader's driver would otherwise be counted a second time on each input arc, and without clock uncertainty, which the reader adds once for the whole path. Its setup and hold constraints hold the derates of the paths inside the block, while its delay arcs and clock tree paths carry none, which the reader applies to them as to any cell. An input's pin capacitance is that of its net inside the level, wire and pins; an output's is 0, its own wire being inside the arc, and its load limit is the grid's largest load. Each clock port also carries the narrowest high and low pulse that the level takes there, as a ``min_pulse_width`` timing group over the clock slew (high pulse in the rise table, low in the fall table): the largest, over every clock pin of the registers, latches, clock gates and tiles inside, of the pin's own minimum width plus what the tree takes from the pulse on the way to it, with the constraints' derates. The cell carries the level's leakage at the corner as ``cell_leakage_power``, OpenSTA's figure from the kit's state-dependent leakage at its default switching probabilities, the tiles' included through their views at the top. The views give no minimum-period check, no internal or switching power, and no ``shift`` mode.
 
-``make check-views`` compares each Liberty view with the level's port timing in OpenSTA on the netlist, the SPEF and the constraints of ``func`` (pulse widths and leakage included; leakage within 1%): at the constraints' own point (ideal slews and 10 fF, a point of the grid) within 1% or 0.5 ps, whichever is larger, and at points midway between those of the grid (clock slews 50 and 110 ps, input slews 50 and 200 ps, loads 6.25 and 50 fF) within the same tolerance, and within 5% or 2 ps on output transitions, whose reading in the timer bends with the load.
+``make check-views`` compares each Liberty view with the level's port timing in OpenSTA on the netlist, the SPEF and the constraints of ``func`` (pulse widths and leakage included; leakage within 1%): at the constraints' own point (ideal slews and 10 fF, a point of the grid) within 1% or 0.5 ps, whichever is larger, and at points midway between those of the grid (clock slews 50 and 110 ps, input slews 50 and 200 ps, loads 6.25, 45 and 75 fF) within the same tolerance, and within 5% or 2 ps on output transitions, whose reading in the timer bends with the load.
 
 The views serve as follows:
 

@@ -7,10 +7,10 @@ VIEW_GRID := $(VIEWS)/grid
 # are read back
 VIEW_CLOCK_SLEWS := 0 10 20 30 40 60 80 100 120 140 160
 VIEW_INPUT_SLEWS := 0 5 10 20 30 40 60 80 120 160 240 320
-VIEW_LOADS := 1 2.5 5 7.5 10 12.5 15 20 30 40 60 80
+VIEW_LOADS := 1 2.5 5 7.5 10 12.5 15 20 30 40 50 60 70 80
 BETWEEN_CLOCK_SLEWS := 50 110
 BETWEEN_INPUT_SLEWS := 50 200
-BETWEEN_LOADS := 6.25 50
+BETWEEN_LOADS := 6.25 45 75
 check_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
 # sign-off's own extraction of each level (signoff_parasitics in the Makefile),
