@@ -86,10 +86,37 @@ The grade's ``make views`` was stopped once, to restart it at ``-j14`` instead o
 
 The timing tables of the rebuilt views are byte-identical to those of release 1.1: each view only gained its pulse width groups, their template and the leakage line (15 lines in a tile view, 25 in a top view), and the LEF and SDC views did not change. Three planted faults were added and caught: the tile's high pulse shifted by 5 ps (also read between grid points), its leakage 5% higher, and port timing without its pulse width line.
 
+Release 1.2's layouts: fourteen loads (run views-3)
+---------------------------------------------------
+
+The views rebuilt on release 1.2's layouts with twelve loads (commits e6ad46e, 961727a and 11acd44) passed at the constraints' point, and between grid points at every view but the released grade's fast top view. There, four figures missed, the worst ``scan_out[9]``'s falling output transition at 50 fF, midway between the loads of 40 and 60 fF: 50.05 ps in the view against 47.61 ps timed, 2.43 ps off where 2.38 ps (5%) was allowed. The timer's transition at that port bends between 40 and 60 fF, so a straight line between the two grid points lies above it.
+
+The grid gained loads of 50 and 70 fF (fourteen loads, ``VIEW_LOADS`` in mk/views.mk), and the tables are read back midway at 6.25, 45 and 75 fF. ``make GRADE=g1500 views`` (24:44 at ``-j14``) and ``make views`` (41:32 at ``-j9``, beside a sign-off run) on the layouts of CI run ci-7, whose final DEFs are those of release 1.2, passed every view at every corner, and the check's planted faults were caught in both calls:
+
+==================  ================  ====================  ===================================================
+View                At the point      Between grid points   Largest difference between points
+                    (figures)         (figures)
+==================  ================  ====================  ===================================================
+rmu_tile slow       701, PASS         4,796, PASS           -4.05 ps, ``match_valid`` late rise, 75 fF
+rmu_tile typical    701, PASS         4,796, PASS           -4.13 ps, ``match_valid`` early rise, 75 fF
+rmu_tile fast       701, PASS         4,796, PASS           -4.21 ps, ``match_valid`` early rise, 75 fF
+rmu slow            4,797, PASS       21,864, PASS          +3.03 ps, ``scan_out[15]`` early rise, 45 fF
+rmu typical         4,797, PASS       21,864, PASS          +2.00 ps, ``scan_out[13]`` late rise, 45 fF
+rmu fast            4,797, PASS       21,864, PASS          +2.00 ps, ``scan_out[15]`` early rise, 45 fF
+g1500 tile slow     701, PASS         4,796, PASS           -2.15 ps, ``match_action[15]`` early fall, 75 fF
+g1500 tile typical  701, PASS         4,796, PASS           -2.24 ps, ``match_action[15]`` early rise, 75 fF
+g1500 tile fast     701, PASS         4,796, PASS           -3.59 ps, ``match_action[15]`` late rise, 75 fF
+g1500 top slow      4,797, PASS       21,864, PASS          -3.13 ps, ``res_action[18]`` early rise, 75 fF
+g1500 top typical   4,797, PASS       21,864, PASS          -3.15 ps, ``res_action[18]`` late rise, 75 fF
+g1500 top fast      4,797, PASS       21,864, PASS          -3.24 ps, ``res_action[18]`` late rise, 75 fF
+==================  ================  ====================  ===================================================
+
+Every largest difference is an output transition, read at 50 ps of clock slew, and lies within its 5% (about 3.8 ps at transitions near 75 ps). At the constraints' point every figure agreed to 0.00 ps. Only the load axis and the output tables changed: the LEF, SDC and bump map views are byte-identical to those committed before, and the input constraint tables and clock tree paths are unchanged.
+
 Not run, or not in the views
 ----------------------------
 
 * The views were compared with OpenSTA, not with circuit simulation.
 * They carry no minimum-period check, no internal or switching power and no ``shift`` mode; the SDC views carry both modes. Their pulse widths are OpenSTA's checks with the kit's widths, not a simulation of the clock tree's duty-cycle distortion.
 * The transition of an output between grid loads may lie up to 5% from the timer's own reading.
-* ``make views`` takes about 19 minutes at ``-j14`` on this machine, on top of the two parasitics runs; it runs one OpenSTA session for each clock slew and each load of each view, and serially it would take hours.
+* ``make views`` takes about 25 minutes at ``-j14`` on this machine, on top of the two parasitics runs; it runs one OpenSTA session for each clock slew and each load of each view, and serially it would take hours.
