@@ -21,20 +21,20 @@ rmu_g1500,bench_latency_cycles,8
 rmu_g1500,bench_lookups_per_cycle,1
 rmu_g1500,bench_workload_end_ns,55529.8
 rmu_g1500,bench_workload_start_ns,53532.3
-rmu_g1500,cell_area_um2,3351.87
+rmu_g1500,cell_area_um2,3489.97
 rmu_g1500,core_area_um2,72900
 rmu_g1500,die_area_um2,74071.1
 rmu_g1500,excepted_endpoints,182
 rmu_g1500,exceptions,9
-rmu_g1500,hold_slack_ns,0.005997
+rmu_g1500,hold_slack_ns,0.004033
 rmu_g1500,lookups_per_ns,1.50015
 rmu_g1500,max_delays_ns,0.666
 rmu_g1500,period_ns,0.6666
-rmu_g1500,power_mw,75.3461
-rmu_g1500,setup_slack_ns,0.011483
-rmu_g1500,synth_cells,14111
-rmu_g1500,timed_endpoints,17565
-rmu_g1500,wire_length_um,442851
+rmu_g1500,power_mw,65.6954
+rmu_g1500,setup_slack_ns,0.009675
+rmu_g1500,synth_cells,14440
+rmu_g1500,timed_endpoints,17820
+rmu_g1500,wire_length_um,433111
 rmu_tile,bench_latency_cycles,8
 rmu_tile,bench_lookups_per_cycle,1
 rmu_tile,bench_workload_end_ns,55751.7
