@@ -183,7 +183,7 @@ TT, 0.7 V              280.6 ps                           signoff-top-g1500-1  2
 FF                     214.9 ps                           signoff-top-g1500-1  216.3 ps (+1.4)
 =====================  =================================  ===================  =======================
 
-Release 1.2's figures are from run rmu1500_fin (sign-off's parasitics, slack and clocks checks on the final layout), within 2.5 ps of release 1.1's.
+Release 1.2's figures are from the whole sign-off run signoff-top-g1500-2, within 2.5 ps of release 1.1's.
 
 These are sign-off's means over the top's port registers in ``func``; the port registers stand at most 16.8 ps from the mean at SS. The grade's mean arrival lies 21.8 ps later than the released grade's at SS, since its top was placed and its tree built anew at the shorter period.
 
@@ -249,7 +249,7 @@ unit                                   64.5 mW      55.88 mW     75.3 mW      65
 energy per lookup                      47.8 pJ      41.4 pJ      50.2 pJ      43.8 pJ
 =====================================  ===========  ===========  ===========  ===========
 
-The release 1.2 figures are those of the final layouts: at 1,350 MHz sign-off's whole run signoff-top-3 with the tiles of signoff-tile-3; at 1,500 MHz the tile's whole run signoff-tile-g1500-2 and the top's own cells by sign-off's power check alone (run rmu_g1500.record), with the eight tiles added as a whole run adds them (runs/power-recovery.rst, "Power of the final layouts"). The goals of release 1.2 are at most 58.0 and 67.7 mW. Energy per lookup is the unit's power over one lookup a cycle. Power at a lighter workload falls with the header's toggle rate and with the number of containers that the key selects name, since the S1 registers of other containers are gated.
+The release 1.2 figures are those of the final layouts: at 1,350 MHz sign-off's whole run signoff-top-3 with the tiles of signoff-tile-3; at 1,500 MHz the whole run signoff-top-g1500-2 with the tiles of signoff-tile-g1500-3 (runs/power-recovery.rst, "Power of the final layouts"). The goals of release 1.2 are at most 58.0 and 67.7 mW. Energy per lookup is the unit's power over one lookup a cycle. Power at a lighter workload falls with the header's toggle rate and with the number of containers that the key selects name, since the S1 registers of other containers are gated.
 
 The top's grid stage writes the bump map to ``bumps.csv`` in the top's build folder, and a copy is kept in views as ``rmu/rmu_bumps.csv``, one bump a line under the header ``net,x_um,y_um,pad_um``: the net, the centre of the bump in um from the die's lower-left corner and the side of its pad in um. ``make bump-map`` draws it as ``bumps.png`` beside it, with the die outline, the tile outlines in grey, VDD pads in red and VSS pads in blue.
 

@@ -144,7 +144,7 @@ unit                               55.751       55.875       65.694       65.695
 goal                               58.0         58.0         67.7         67.7
 =================================  ===========  ===========  ===========  ===========
 
-By kind, the final tops' own cells draw 2.18 and 2.49 mW in the clock network, 3.92 and 4.14 mW of register internal power, 3.07 and 3.90 mW of combinational internal power, 6.55 and 6.92 mW of net switching and 0.016 and 0.024 mW of leakage (1,350 and 1,500 MHz). At 1,350 MHz the final layout draws 0.12 mW more: 0.02 mW in the clock tree and 0.11 mW on the header wires from the ports to S1. The ECO stage's hold repair runs again after the root change; the cause of the second item was not traced further. At 1,500 MHz nothing changed measurably. The unit stays 2.1 and 2.0 mW under the goals, 13.4% and 12.8% below release 1.1.
+By kind, the final tops' own cells draw 2.18 and 2.49 mW in the clock network, 3.92 and 4.14 mW of register internal power, 3.07 and 3.90 mW of combinational internal power, 6.55 and 6.92 mW of net switching and 0.016 and 0.024 mW of leakage (1,350 and 1,500 MHz). At 1,350 MHz the final layout draws 0.12 mW more: 0.02 mW in the clock tree and 0.11 mW on the header wires from the ports to S1. The ECO stage's hold repair runs again after the root change; the cause of the second item was not traced further. At 1,500 MHz nothing changed measurably. The unit stays 2.1 and 2.0 mW under the goals, 13.4% and 12.8% below release 1.1. The whole runs later gave the same units with every tile counted by sign-off itself: 55.875 mW in signoff-top-3 and 65.695 mW in signoff-top-g1500-2, beside the tiles' passing runs.
 
 Mean clock arrival
 ------------------

@@ -1,7 +1,7 @@
 Sign-off runs
 =============
 
-Release 1.2's layouts were run in signoff-tile-3, signoff-top-3 (with signoff-top-3-fix) and signoff-tile-g1500-2 below; the grade's top has had no whole run on its release 1.2 layout yet; the sections after them are release 1.0's and 1.1's.
+Release 1.2's layouts were run in signoff-tile-3, signoff-top-3 (with signoff-top-3-fix), signoff-tile-g1500-2, signoff-tile-g1500-3 and signoff-top-g1500-2 below; the sections after them are release 1.0's and 1.1's.
 
 Tile, run signoff-tile-3 (release 1.2)
 --------------------------------------
@@ -135,6 +135,60 @@ static drop VDD / VSS             0.301% / 0.300% (limit 0.5%), worst at the til
 DRC                               0 violations (30,045 markers in rules that a stock block also breaks)
 mutants                           30 of 30 and 20 of 20 control mutants caught
 coverage                          100% of lines (86) and branches (15)
+================================  ==========================================
+
+Grade g1500 tile, run signoff-tile-g1500-3 (release 1.2)
+--------------------------------------------------------
+
+``signoff run signoff/rmu_tile_g1500.toml -j 6``, started at commit 8e82fac on the grade's tile as rebuilt by CI run ci-7 (final DEF MD5 4007f85b1175, the layout of signoff-tile-g1500-2) and its hand-off views with fourteen loads as committed in 8e82fac, so that the top's run beside it counts the tiles' power. ``make views`` of the released grade ran beside it. 21:13. Verdict: **SIGNOFF PASS** (30 checks passed; frozen, macros, antenna and levels not applicable); its figures are those of signoff-tile-g1500-2, and the record check compared them with runs/signoff.csv and passed.
+
+::
+
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  slack        30 of 30 items passed, 192 s
+   PASS  power        3 of 3 items passed, 1064 s
+   PASS  ir           2 of 2 items passed, 1117 s
+   PASS  drc          3 of 3 items passed, 1138 s
+   PASS  mutants      2 of 2 items passed, 1222 s
+   PASS  faults       6 of 6 items passed, 46 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rmu_tile_g1500: 30 passed; not applicable: frozen, macros, antenna, levels
+
+Grade g1500 top, run signoff-top-g1500-2 (release 1.2)
+------------------------------------------------------
+
+``signoff run signoff/rmu_g1500.toml -j 10 --record``, started at commit 8e82fac on the grade's top of the RTL of commit 11a696a as rebuilt by CI run ci-7 (final DEF MD5 5d1fedec3aab, the layout of runs rmu1500_fin and rmu_g1500.record) and its hand-off views as committed in 8e82fac, after signoff-tile-g1500-3 in the default folder. The released grade's ``make views`` shared the machine for its first 16 minutes. 28:09. Verdict: **SIGNOFF FAIL** on record alone: every other check passed (31), and record asked for the pending row ``rmu_g1500:record``, under which nothing failed any more, to be removed. The row was removed with the figures committed (commit d42fdce).
+
+::
+
+   PASS  rebuilt      7 of 7 items passed, 7 s
+   PASS  slack        36 of 36 items passed, 265 s
+   PASS  crossings    8 of 8 items passed, 431 s
+   PASS  power        4 of 4 items passed, 940 s
+           note: each rmu_tile counts with the 6.029 mW of its own run
+   PASS  clocks       13 of 13 items passed, 1013 s
+   PASS  ir           2 of 2 items passed, 1136 s
+   PASS  mutants      2 of 2 items passed, 1604 s
+   PASS  drc          3 of 3 items passed, 1618 s
+   PASS  faults       8 of 8 items passed, 66 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row rmu_g1500:record: remove the row
+   SIGNOFF FAIL rmu_g1500 (not signed off): 31 passed; failed: record; not applicable: frozen, antenna
+
+================================  ==========================================
+Figure                            Value
+================================  ==========================================
+setup slack, func SS              +9.7 ps at 666.6 ps
+hold slack, FF                    +4.0 ps in both modes (SS +24.9 ps)
+``clk`` mean arrival SS/TT/FF     398.06 / 282.04 / 216.31 ps (release 1.1: 398.2 / 280.6 / 214.9)
+port registers, offset; slew      30.6 ps from the mean at SS (33.3 allowed); clock slew 36.9 ps (60 allowed)
+cells, area                       14,440 synthesized (145,159 with the tiles), 3,490.0 um2 of the top's own placed
+power (TT, peak workload)         65.70 mW with the tiles (release 1.1: 75.3 mW; goal at most 67.7)
+static drop VDD / VSS             0.664% / 0.681% (at most 1.9%)
+DRC                               0 violations (191,812 markers in rules that a stock block also breaks)
+mutants                           30 of 30, and 19 of 20 control mutants caught (the request edge detector's survives)
+coverage                          100% of lines and branches
+lookups                           1.0 a cycle, 1.50 a ns, latency 8 cycles
 ================================  ==========================================
 
 Grade g1500 tile, run signoff-tile-g1500-1

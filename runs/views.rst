@@ -86,7 +86,7 @@ The grade's ``make views`` was stopped once, to restart it at ``-j14`` instead o
 
 The timing tables of the rebuilt views are byte-identical to those of release 1.1: each view only gained its pulse width groups, their template and the leakage line (15 lines in a tile view, 25 in a top view), and the LEF and SDC views did not change. Three planted faults were added and caught: the tile's high pulse shifted by 5 ps (also read between grid points), its leakage 5% higher, and port timing without its pulse width line.
 
-Release 1.2's layouts: fourteen loads (run views-3)
+Release 1.2's layouts: fourteen loads (run views-4)
 ---------------------------------------------------
 
 The views rebuilt on release 1.2's layouts with twelve loads (commits e6ad46e, 961727a and 11acd44) passed at the constraints' point, and between grid points at every view but the released grade's fast top view. There, four figures missed, the worst ``scan_out[9]``'s falling output transition at 50 fF, midway between the loads of 40 and 60 fF: 50.05 ps in the view against 47.61 ps timed, 2.43 ps off where 2.38 ps (5%) was allowed. The timer's transition at that port bends between 40 and 60 fF, so a straight line between the two grid points lies above it.
