@@ -114,11 +114,11 @@ Nisida-RMU design review
    * - P1. A rebuilt tree moves the mean clock arrival that the neighbouring units are matched to, and sign-off cannot see it, since it counts the port budgets from the new mean. The trees rebuilt around the new clock gates moved it by +45.4, +24.5 and +13.2 ps at 1,350 MHz and -6.9, -8.4 and -9.7 ps at 1,500 MHz (SS, TT, FF).
      - serious
      - The project's clock metrics hold sign-off's mean within 2.5 ps of release 1.1's at each corner (scripts/metrics/mean_arrival.py, which fails on a planted 3 ps offset), and the top's ECO stage changes the flavour of the tree's first levels and adds delay buffers at its root, by grade (runs/power-recovery.rst, "Mean clock arrival").
-     - ``make metrics`` (metrics-arrival) on each grade's sign-off run; at HEAD, runs rmu1350_fin and rmu1500_fin of runs/power-recovery.rst, the release run still to come
+     - ``make metrics`` (metrics-arrival) on each grade's sign-off run, in release 1.2's release run (runs/release-1.2.rst) and in runs metrics-3 and metrics-g1500-3
    * - P2. A goal of 67.8 mW at 1,500 MHz accepts less than 10% of 75.3 mW, and a power figure that is only shown fails nothing.
      - minor
      - Both tops' configurations hold a ``[[goal]]`` on ``power_mw``, at most 58.0 and 67.7 mW, which sign-off judges.
-     - the goals check of both tops' whole sign-off runs (at HEAD, the power runs of runs/power-recovery.rst, "Measured")
+     - the goals check of both tops' whole sign-off runs in release 1.2's release run (55.88 and 65.70 mW)
    * - P3. A container enable that also holds the old container open for a cycle after a select write is redundant, since that cycle's data is never read, and leaves a mutant that no test can see.
      - minor
      - The enable is exactly the decode of the current selects, which the one-hot selects take at the same edge.

@@ -1,7 +1,7 @@
 Sign-off runs
 =============
 
-Release 1.2's layouts were run in signoff-tile-3, signoff-top-3 (with signoff-top-3-fix), signoff-tile-g1500-2, signoff-tile-g1500-3 and signoff-top-g1500-2 below; the sections after them are release 1.0's and 1.1's.
+Release 1.2's layouts were run in signoff-tile-3, signoff-top-3 (with signoff-top-3-fix), signoff-tile-g1500-2, signoff-tile-g1500-3 and signoff-top-g1500-2 below; the sections after them are release 1.0's and 1.1's. The release run of release 1.2 repeated their figures at all four levels under ``--release`` (runs/release-1.2.rst).
 
 Tile, run signoff-tile-3 (release 1.2)
 --------------------------------------
