@@ -183,9 +183,9 @@ TT, 0.7 V              280.6 ps                           signoff-top-g1500-1  2
 FF                     214.9 ps                           signoff-top-g1500-1  216.3 ps (+1.4)
 =====================  =================================  ===================  =======================
 
-Release 1.2's figures are from the whole sign-off run signoff-top-g1500-2, within 2.5 ps of release 1.1's.
+Release 1.2's figures are from its release run and the whole run signoff-top-g1500-2, within 2.5 ps of release 1.1's.
 
-These are sign-off's means over the top's port registers in ``func``; the port registers stand at most 16.8 ps from the mean at SS. The grade's mean arrival lies 21.8 ps later than the released grade's at SS, since its top was placed and its tree built anew at the shorter period.
+These are sign-off's means over the top's port registers in ``func``; in release 1.2 the port registers stand at most 30.6 ps from the mean at SS (16.8 ps in release 1.1). The grade's mean arrival lies 24.0 ps later than the released grade's at SS in release 1.2 (21.8 ps in release 1.1), since its top was placed and its tree built anew at the shorter period.
 
 Resets and readiness
 --------------------
