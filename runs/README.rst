@@ -57,6 +57,7 @@ signoff-tile-g1500-3   8e82fac    sign-off      +25.6     0       +6.0        0 
 signoff-top-g1500-2    8e82fac    sign-off      +9.7      0       +4.0        9 / 6      0 (deck)    3,490.0 own, FAIL record
 metrics-g1500-3        d42fdce    own checks    n/a       n/a     n/a         n/a        n/a         drop sum, mean arrival
 release-1.2            d42fdce    release       +9.7      0       +2.6        38 / 32     0 (deck)    four levels PASS
+ci-8                   01a9583    CI            n/a       n/a     n/a         n/a        n/a         951 s, pass, 4 proofs
 =====================  =========  ============  ========  ======  ==========  =========  ==========  ====================
 
 Records: sizing.rst (first synthesis and ``ENTRIES``), place.rst (placement of both levels), route.rst (clock trees, routing and GDS), power.rst (the top's static drop and the grid redesign), signoff.rst (sign-off runs), closure.rst (each class of miss and the project's own checks on the closing layouts), ci.rst (CI's wall time), release-1.0.rst and release-1.0.1.rst (the releases), release-1.1.rst (release 1.1 of both grades, and its first attempt), grade-1500.rst (the 1,500 MHz grade: its gap, closure by class, global-route gate and own checks), views.rst (the hand-off views of release 1.0.1, and the pulse widths and leakage added after release 1.1), power-recovery.rst (release 1.2: the split of release 1.1's power, the levers, the power of the final layouts and the mean clock arrival of the rebuilt trees), release-1.2.rst (release 1.2 in preparation: power and mean arrival beside release 1.1, drc with four further seeds, what has not run), drc-windows-1.2.txt (the windows of each drc run, written by scripts/metrics/drc_windows.py). runs/signoff.csv holds the figures that signoff-tile-3, signoff-top-3 and signoff-tile-g1500-2 recorded, and signoff-top-g1500-1's (release 1.1) for the grade's top, whose whole run on release 1.2's layout has not been made. The overflow of signoff-top-g1500-1 is global routing's tracks over capacity before and after its repairs. The route-2 rows are the flow's own final reports, the sign-off rows sign-off's figures. The flat-shift-1 row gives flat setup at SS in ``shift``, the worse of the two grades (the grade's is +527.6 ps). The release-1.1 and signoff-grades-1 rows give the worst of their four levels: setup at the grade's top, hold at the released grade's top, and the grade top's overflow; signoff-grades-1 is the release's command again at commit 9f4a6ec (runs/release-1.1.rst).

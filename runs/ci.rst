@@ -39,3 +39,5 @@ Run ci-5, at commit dc35fd4 (the views' pulse widths and leakage, and the whole-
 Run ci-6, at commit 2dcf9c0 (release 1.2's clock gates, tile outline, route gates and clock root ECO), ran ``.ci/run`` on a fresh clone with build/ a link to an empty folder under /var/cache. It took 1,487 s and exited 0. The gating test passed and caught its planted fault, equivalence proved both final netlists against the new RTL, and the final DEFs of all four levels had the development build's MD5s (af18b375caad, ead4f20061ba, 4007f85b1175 and 5d1fedec3aab).
 
 Run ci-7, at commit ef168a9, is the first with equivalence of the grade's two final netlists in ``make check``, so that CI proves all four final netlists of the two grades against the RTL. It ran ``.ci/run`` on a fresh clone with build/ a link to an empty folder under /var/cache, started with an empty environment but for PATH, FLOW_HOME and PDK_ROOT, while no other run used the machine. It took 1,155 s (19:15), 10:45 under the 30-minute aim, at 2.6 GB of memory at most, and exited 0. Both of the grade's final netlists were proved equal to the RTL, the tile's and the top's with the tiles compared at their pins, in 5 s and 4 s; so were the released grade's. The grade's tile was routed after 2:02 and its top after 6:16, the released grade's tile after 7:43 and its top after 12:12 (from the files' dates), and the top's mutants took 648 s. The final DEFs of all four levels had the MD5s of release 1.2's layouts (af18b375caad, c11b903bebbf, 4007f85b1175 and 5d1fedec3aab). CI's own run of the landing before it (commit c52f7eb, without the grade's proofs) passed in 1,967 s, 167 s over the aim; its steps were not timed, and the runner it used was not measured against this machine.
+
+Run ci-8, at commit 01a9583 (release 1.2's record; the views and configuration of release 1.2), ran ``.ci/run`` in the same way on a fresh clone with build/ a link to an empty folder under /var/cache, while no other run used the machine. It took 951 s (15:51), 14:09 under the 30-minute aim, at 2.6 GB of memory at most, and exited 0. All four final netlists were proved equal to the RTL (3 to 5 s each), every planted fault of the routed, floorplan, scan, reset and gating checks was caught, and the top's mutants took 582 s. The grade's tile was routed after 1:45 and its top after 4:42, the released grade's tile after 5:43 and its top after 9:31, and the final DEFs of all four levels had release 1.2's MD5s.

@@ -255,5 +255,5 @@ What was not run
 
 - The drc check ran on 157 of each top's 784 windows, as sign-off draws them, and the four further seeds above reached 401 and 349 windows; the tiles' checks ran on their whole area.
 - The Liberty views are compared with OpenSTA, not with circuit simulation, and carry no minimum-period check, no internal or switching power and no ``shift`` mode (runs/views.rst).
-- CI's own check command (``make -j3 check``) was not part of this call; run ci-7 ran it at commit ef168a9, whose layouts and RTL equal the release's (runs/ci.rst).
+- CI's own check command (``make -j3 check``) was not part of this call; runs ci-7 (commit ef168a9) and ci-8 (commit 01a9583, the release's record) ran it and passed, with the release's layouts (runs/ci.rst).
 - The grade's flat setup path of +6.8 ps and the cause of the tile's higher drop were not traced.
